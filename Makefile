@@ -16,9 +16,10 @@ STAGE := flow/scripts/stage.sh
 
 # stage inputs
 RTL_FILES := $(if $(wildcard rtl/files.f),rtl/files.f $(filter-out rtl/macros/%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/files.f | grep -v '^[-+]')),$(sort $(wildcard rtl/*.sv)))
-SDC_FILES := flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/flow.sdc
+# synthesis reads the flow SDC, which sources func.sdc and common.sdc
+SDC_FILES := flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/flow.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/config.mk
-FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/outline.mk flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl \
+FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/layout.mk flow/outline.mk flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl \
   flow/scripts/pass_zones.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scripts/io_placement.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/scan_stitch.tcl

@@ -888,12 +888,15 @@ to y = 84 um, and splits the core into three regions:
   north edge next to the combiner logic.
 - Band (32 um tall): the first pass-through stage is placed within about 12
   um of the west edge, the second within 12 um of the east edge, so each port
-  path is short and the one long hop (about 190 um) has a whole cycle. Each
-  zone holds 576 scan flops in 12 x 32 = 384 um², at roughly 55%
-  density (about 0.36 um² a flop). Only these two zones are blocked to
-  other logic. Between them the band takes logic at reduced density (a partial
+  path is short and the one long hop (about 190 um) has a whole cycle.
+  Between the two zones the band takes logic at reduced density (a partial
   blockage), and its M4 and M6 tracks are kept for the bus, whose pins take M4
-  and M6 at both edges (design review R11).
+  and M6 at both edges (design review R11). The pins and the two register
+  zones reach beyond the band, from y = 46 to y = 94 um, the whole edge
+  between the macro rows. Each zone holds 576 scan flops in 12 x 48 = 576
+  um², three or four to a row. Packed five to a row into the band's 32 um,
+  the pins took every second M4 and M6 track, and global routing overflowed
+  around both zones (``runs/grt_first.rst``).
 - South (y = 0 to 52 um): the link logic. The adapter pins are along the south
   edge. The data buffer is stacked two high against the south edge in five
   columns, 5 x 16.72 = 83.6 um wide and 2 x 21.6 = 43.2 um tall. The two FIFO

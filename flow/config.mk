@@ -56,41 +56,6 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
-# floorplan
-include $(FLOW_DIR)/outline.mk
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/pass_zones.tcl
-export MACRO_ROWS_HALO_X = 5
-export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-
-# pins
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/io_placement.tcl
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-
-# placement
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
-
-# routing
-# Signals stay on M1 to M7; M8 and M9 carry only the supply.
-export MAX_ROUTING_LAYER = M7
-
-# timing repair
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
-
-# reports
-# Skip the stock metrics. test_mode selects the clock ahead of the port
-# registers' reference pins, and their report_checks -from then never ends.
-export SKIP_REPORT_METRICS = 1
-
-# clock tree
-# Port budgets follow the built tree, so repair runs in the hook after the
-# SDC is read again with clock_tree_built set.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+# floorplan, placement, clock tree and routing
+# Kept apart, so that a change there leaves the synthesis stamp alone.
+include $(FLOW_DIR)/layout.mk

@@ -28,7 +28,7 @@ PLACED_MAX = 62.0
 KEEP_OUT = 5.0
 SHORT_ROW = 14.0
 TAP_DISTANCE = 30.0
-BAND = (52.0, 84.0)
+PASS_SPAN = (46.0, 94.0)
 ZONE = 12.0
 CHAINS = 16
 
@@ -237,7 +237,7 @@ def check_pins(block, core, dbu):
     tech = block.getTech()
     wrong = {}
     count = 0
-    band = (core[1] + BAND[0], core[1] + BAND[1])
+    band = (core[1] + PASS_SPAN[0], core[1] + PASS_SPAN[1])
     outside_band = 0
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -267,7 +267,7 @@ def check_pins(block, core, dbu):
         check(False, f"{len(names)} pins break '{rule}', e.g. {names[:3]}")
     if not wrong:
         check(True, "every signal pin on its interface's edge and layers")
-    check(outside_band == 0, f"{outside_band} pass-through pins outside the band y = {band[0]:.1f} to {band[1]:.1f} um")
+    check(outside_band == 0, f"{outside_band} pass-through pins outside y = {band[0]:.1f} to {band[1]:.1f} um")
 
 
 def pass_register(bterm):
@@ -295,7 +295,7 @@ def pass_register(bterm):
 
 def check_pass_zones(block, core, dbu):
     print("pass-through zones")
-    band = (core[1] + BAND[0], core[1] + BAND[1])
+    band = (core[1] + PASS_SPAN[0], core[1] + PASS_SPAN[1])
     for prefix, edge in (("pass_in_data", "west"), ("pass_out_data", "east")):
         missing = outside = 0
         for bit in range(576):
@@ -309,7 +309,7 @@ def check_pass_zones(block, core, dbu):
             if not (near and band[0] <= box[1] and box[3] <= band[1]):
                 outside += 1
         check(missing == 0 and outside == 0,
-              f"{prefix} registers within {ZONE} um of the {edge} edge in the band "
+              f"{prefix} registers within {ZONE} um of the {edge} edge between y = {band[0]:.1f} and {band[1]:.1f} um "
               f"({missing} not found, {outside} outside)")
 
 
@@ -392,11 +392,12 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--layout", default="flow/layout.mk")
     parser.add_argument("--outline", default="flow/outline.mk")
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.config, arguments.outline)
+    settings = read_settings(arguments.config, arguments.layout, arguments.outline)
     block = load(arguments)
     dbu = block.getDbUnitsPerMicron()
     print(f"check_floorplan: {arguments.odb or arguments.def_file}")

@@ -42,9 +42,10 @@ report_corners before
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells *HB*xp67*]
 
-# Repair setup, then hold with 10 ps to spare for the routed parasitics.
+# Repair setup with 20 ps and hold with 10 ps to spare for the routed
+# parasitics. Global route took 55 to 65 ps from the combiner paths (run grt-1).
 # The flow's 20 ps would buffer most of the short scan hops as well.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # legalize and connect the new cells

@@ -13,18 +13,18 @@ set_io_pin_constraint -pin_names {mesh_* core_clk} -region top:*
 # adapter port and its clock along the south edge, over the data buffer and the FIFOs
 set_io_pin_constraint -pin_names {link_tx_* link_rx_* link_clk} -region bottom:*
 
-# Keep the pass-through bus in the band, west in and east out. Its 576 pins
-# take 583 tracks of M4 and M6 at one pin every second track, so the placer
-# is allowed every track.
-set band_bottom [expr {$core_bottom + 52.0}]
-set band_top [expr {$core_bottom + 84.0}]
-set_io_pin_constraint -pin_names {pass_in_data*} -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names {pass_out_data*} -region right:$band_bottom-$band_top
+# Spread the pass-through bus over the edge between the macro rows, west in
+# and east out. In the 32 um band alone its 576 pins took every second track
+# of M4 and M6, and global routing overflowed around the register zones.
+set zone_bottom [expr {$core_bottom + 46.0}]
+set zone_top [expr {$core_bottom + 94.0}]
+set_io_pin_constraint -pin_names {pass_in_data*} -region left:$zone_bottom-$zone_top
+set_io_pin_constraint -pin_names {pass_out_data*} -region right:$zone_bottom-$zone_top
 
 # Ring and scan clocks, resets, test, scan and the register ring on the west
-# edge, between the receive FIFO and the band.
+# edge, between the receive FIFO and the pass-through pins.
 set west_bottom [expr {$core_bottom + 30.0}]
-set west_top [expr {$core_bottom + 50.0}]
+set west_top [expr {$core_bottom + 45.0}]
 set_io_pin_constraint \
   -pin_names {ring_clk scan_clk por_n core_rst_n link_rst_n ring_rst_n
     test_mode scan_en scan_in* scan_out* ring_in_* ring_out_*} \

@@ -1,11 +1,13 @@
 # Gorlitz-SAB pass-through zones
 
-# The 576-bit bus enters on the west edge and leaves on the east edge in the
-# band between the north and south halves. The first register stage is
-# placed within 12 um of the west edge and the second within 12 um of the
-# east edge, five registers a row in bit order, so each port path is short
-# and the long hop between the stages has a whole cycle. The registers are
-# found from the ports, through at most two buffers or inverters.
+# The 576-bit bus enters on the west edge and leaves on the east edge. The
+# first register stage is placed within 12 um of the west edge and the second
+# within 12 um of the east edge, in bit order and spread evenly over the rows
+# between the macro rows (y = 46 to 94 um in the core), so each port path is
+# short and the long hop between the stages has a whole cycle. Five registers
+# a row in the 32 um band alone overflowed global routing there. The
+# registers are found from the ports, through at most two buffers or
+# inverters.
 #
 # The registers are placed here and stay fixed. Fences (odb regions and
 # groups) do not hold them in this OpenROAD: the global placer counts the
@@ -21,6 +23,8 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
+set zone_bottom [expr {[$core yMin] + int(ceil(46.0 * $dbu / $row_height)) * $row_height}]
+set zone_top [expr {[$core yMin] + int(floor(94.0 * $dbu / $row_height)) * $row_height}]
 set band_bottom [expr {[$core yMin] + int(ceil(52.0 * $dbu / $row_height)) * $row_height}]
 set band_top [expr {[$core yMin] + int(floor(84.0 * $dbu / $row_height)) * $row_height}]
 set zone_width [expr {int(round(12.0 * $dbu / $site_width)) * $site_width}]
@@ -59,8 +63,8 @@ proc pass_path {bterm} {
   error "pass-through: no register behind [$bterm getName]"
 }
 
-# Place the registers of one stage in a zone, bit 0 at the bottom, five to a
-# row beside the row's end cap and taps.
+# Place the registers of one stage in a zone, bit 0 at the bottom, the same
+# number to every row give or take one, beside the row's end cap and taps.
 proc place_stage {registers left right bottom top from_west} {
   set block [ord::get_db_block]
   set fixed {}
@@ -70,16 +74,26 @@ proc place_stage {registers left right bottom top from_west} {
       dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
-  set placed 0
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $bottom || [$box yMax] > $top || $placed >= [llength $registers]} {
-      continue
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+      lappend rows [list [$box yMin] $row]
     }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set count [llength $registers]
+  set placed 0
+  set index 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    incr index
+    set quota [expr {$index * $count / [llength $rows] - $placed}]
     set taken [expr {[dict exists $fixed [$box yMin]] ? [dict get $fixed [$box yMin]] : {}}]
     set site_width [[$row getSite] getWidth]
     set x [expr {$from_west ? $left : $right}]
-    for {set column 0} {$column < 5 && $placed < [llength $registers]} {} {
+    for {set column 0} {$column < $quota && $placed < $count} {} {
       set inst [lindex $registers $placed]
       set width [[$inst getMaster] getWidth]
       set x0 [expr {$from_west ? $x : $x - $width}]
@@ -118,8 +132,8 @@ for {set bit 0} {$bit < 576} {incr bit} {
   lappend second_stage [lindex [pass_path [$block findBTerm "pass_out_data\[$bit\]"]] end]
 }
 
-place_stage $first_stage [$core xMin] [expr {[$core xMin] + $zone_width}] $band_bottom $band_top 1
-place_stage $second_stage [expr {[$core xMax] - $zone_width}] [$core xMax] $band_bottom $band_top 0
+place_stage $first_stage [$core xMin] [expr {[$core xMin] + $zone_width}] $zone_bottom $zone_top 1
+place_stage $second_stage [expr {[$core xMax] - $zone_width}] [$core xMax] $zone_bottom $zone_top 0
 puts "pass zones: 576 first-stage registers at the west edge, 576 second-stage registers at the east edge"
 
 # Take logic between the zones at about half the density of the rest. The

@@ -1,13 +1,14 @@
 # Gorlitz-SAB macro clock taps
 
 # Each macro clock pin that clock_tree.tcl took off the trees gets its own
-# BUFx12, placed beside a buffer input of its domain's tree and fed from that
-# input's net. The point is chosen so that the macro is 30 to 45 ps ahead of
-# the flops that drive it at the fast corner, which keeps hold at the macro
-# inputs to about one buffer, and the latest such point keeps the slow
-# corner within the 80 ps skew. The tap buffer drives the wire to the macro,
-# because the 25 fF clock pin behind a long M5 wire costs more than the
-# buffer, and the channels between facing macros have no rows for it.
+# BUFx12, fed from the net of a buffer input of its domain's tree. The point
+# is chosen so that the macro is 30 to 45 ps ahead of the flops that drive it
+# at the fast corner, which keeps hold at the macro inputs to about one
+# buffer, and the latest such point keeps the slow corner within the 80 ps
+# skew. The tap buffer stands in the first row at the mouth of the macro's
+# pin channel, since the channels between facing macros have no rows. Placed
+# at the tree point instead, it drove up to 80 um of wire into the 25 fF
+# pin and arrived 54 to 108 ps after the point.
 # Timing repair follows in a session of its own (cts_repair.tcl), because
 # reading the SDC again here, after the parasitics, crashes OpenSTA.
 
@@ -99,6 +100,37 @@ foreach entry $::clock_macro_pins {
   puts "clock plan: $domain tree has [llength $points] buffer inputs from $root down"
 }
 
+# first row clear of every macro and its halo, from a pin towards the core's
+# middle, in um
+proc tap_mouth {inst iterm} {
+  lassign [tap_point $iterm] x y
+  set core [$::tap_block getCoreArea]
+  set upward [expr {$y < ([$core yMin] + [$core yMax]) / 2.0 / $::tap_dbu}]
+  # rows keep 2 um from a macro's top and bottom (MACRO_ROWS_HALO_Y), which
+  # this stage does not see
+  set halo 2.3
+  set box [$inst getBBox]
+  set mouth [expr {$upward ? [$box yMax] / double($::tap_dbu) + $halo : [$box yMin] / double($::tap_dbu) - $halo}]
+  for {set moved 1} {$moved} {} {
+    set moved 0
+    foreach other [$::tap_block getInsts] {
+      if {![[$other getMaster] isBlock]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      set left [expr {[$other_box xMin] / double($::tap_dbu) - 1.0}]
+      set right [expr {[$other_box xMax] / double($::tap_dbu) + 1.0}]
+      set bottom [expr {[$other_box yMin] / double($::tap_dbu) - $halo}]
+      set top [expr {[$other_box yMax] / double($::tap_dbu) + $halo}]
+      if {$x > $left && $x < $right && $mouth > $bottom && $mouth < $top} {
+        set mouth [expr {$upward ? $top : $bottom}]
+        set moved 1
+      }
+    }
+  }
+  return [list $x $mouth]
+}
+
 # add a buffer at each macro clock pin and find the flops that the pin must lead
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set taps {}
@@ -138,26 +170,30 @@ foreach entry $::clock_macro_pins {
     error "clock plan: no flop drives $macro on its $pin side"
   }
 
-  # place the buffer at the macro pin for now; tap_choose moves it
+  # place the buffer at the mouth of the pin's channel
   set buffer [odb::dbInst_create $block $buffer_master clock_tap_$count]
-  set pin_box [$clock_iterm getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  lassign [tap_mouth $inst $clock_iterm] mouth_x mouth_y
+  $buffer setLocation [expr {int($mouth_x * $::tap_dbu)}] [expr {int($mouth_y * $::tap_dbu)}]
   $buffer setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clock_tap_${count}_net]
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
   $clock_iterm connect $tap_net
-  lappend taps [list $macro $pin $root $clock $launch $buffer 15.0 0.0 0.0]
+  lappend taps [list $macro $pin $root $clock $launch $buffer 15.0 0.0 0.0 0.0]
   incr count
 }
 
-# Feed each buffer from the latest point within reach of its macro pin that
-# still leaves the lead, and place it there. Without one, take the earliest
-# point within reach and leave the rest to hold repair.
+# Feed each buffer from the latest point within reach of its channel's mouth
+# that still leaves the lead. Without one, take the earliest point within
+# reach and leave the rest to hold repair.
 proc tap_choose {tap} {
   lassign $tap macro pin root clock launch buffer delay
   set clock_iterm [[$::tap_block findInst $macro] findITerm $pin]
-  lassign [tap_point $clock_iterm] x y
+  lassign [tap_point $clock_iterm] pin_x pin_y
+  set location [$buffer getBBox]
+  set x [expr {[$location xMin] / double($::tap_dbu)}]
+  set y [expr {[$location yMin] / double($::tap_dbu)}]
+  set pin_length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
   set best ""
   set earliest ""
   foreach point [lindex [dict get $::tap_trees $root] 1] {
@@ -169,8 +205,10 @@ proc tap_choose {tap} {
     if {$earliest eq "" || $time < [lindex $earliest 1]} {
       set earliest $point
     }
-    # M5 wire of 19 ohm and 0.17 fF a micron into the 25 fF pin, plus the buffer
-    set expected [expr {$delay + 0.0193 * $length * (25.0 + 0.17 * $length / 2)}]
+    # M5 wire of 19 ohm and 0.17 fF a micron into the buffer input and into
+    # the 25 fF pin, plus the buffer
+    set expected [expr {$delay + 0.0193 * $length * (5.0 + 0.17 * $length / 2) \
+      + 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2)}]
     if {$launch - $time - $expected < $::tap_lead_low} {
       continue
     }
@@ -191,9 +229,8 @@ proc tap_choose {tap} {
     $input disconnect
   }
   $input connect [lindex $best 0]
-  $buffer setLocation [expr {int([lindex $best 2] * $::tap_dbu)}] [expr {int([lindex $best 3] * $::tap_dbu)}]
   set length [expr {abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)}]
-  return [lreplace $tap 7 8 [lindex $best 1] $length]
+  return [lreplace $tap 7 9 [lindex $best 1] $length $pin_length]
 }
 
 # measure each macro's lead and the delay from its tree point
@@ -223,8 +260,9 @@ set taps {}
 foreach item [tap_measure $chosen $fast] {
   lassign $item tap lead delay
   if {$lead < $::tap_lead_low || $lead > $::tap_lead_high} {
-    set length [lindex $tap 8]
-    set buffer_delay [expr {max(5.0, $delay - 0.0193 * $length * (25.0 + 0.17 * $length / 2))}]
+    lassign [lrange $tap 8 9] length pin_length
+    set buffer_delay [expr {max(5.0, $delay - 0.0193 * $length * (5.0 + 0.17 * $length / 2) \
+      - 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2))}]
     set tap [tap_choose [lreplace $tap 6 6 $buffer_delay]]
     incr retry
   }
