@@ -6,9 +6,12 @@
 # at the fast corner, which keeps hold at the macro inputs to about one
 # buffer, and the latest such point keeps the slow corner within the 80 ps
 # skew. The tap buffer stands in the first row at the mouth of the macro's
-# pin channel, since the channels between facing macros have no rows. Placed
-# at the tree point instead, it drove up to 80 um of wire into the 25 fF
-# pin and arrived 54 to 108 ps after the point.
+# pin channel, since the channels between facing macros have no rows, and a
+# second BUFx12 beside the tree point drives the wire to it. Placed at the
+# tree point alone, the tap buffer drove up to 80 um of wire into the 25 fF
+# pin and arrived 54 to 108 ps after the point. Fed straight from the tree
+# net, the wire to the mouth loaded the upper tree levels and made every
+# core register 80 to 100 ps later.
 # Timing repair follows in a session of its own (cts_repair.tcl), because
 # reading the SDC again here, after the parasitics, crashes OpenSTA.
 
@@ -179,7 +182,16 @@ foreach entry $::clock_macro_pins {
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
   $clock_iterm connect $tap_net
-  lappend taps [list $macro $pin $root $clock $launch $buffer 15.0 0.0 0.0 0.0]
+
+  # add the feed buffer, which tap_choose places at the tree point
+  set feed [odb::dbInst_create $block $buffer_master clock_tap_${count}_feed]
+  $feed setLocation [expr {int($mouth_x * $::tap_dbu)}] [expr {int($mouth_y * $::tap_dbu)}]
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block clock_tap_${count}_feed_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  lappend taps [list $macro $pin $root $clock $launch $feed 30.0 0.0 0.0 0.0]
   incr count
 }
 
@@ -187,9 +199,10 @@ foreach entry $::clock_macro_pins {
 # that still leaves the lead. Without one, take the earliest point within
 # reach and leave the rest to hold repair.
 proc tap_choose {tap} {
-  lassign $tap macro pin root clock launch buffer delay
+  lassign $tap macro pin root clock launch feed delay
   set clock_iterm [[$::tap_block findInst $macro] findITerm $pin]
   lassign [tap_point $clock_iterm] pin_x pin_y
+  set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
   set location [$buffer getBBox]
   set x [expr {[$location xMin] / double($::tap_dbu)}]
   set y [expr {[$location yMin] / double($::tap_dbu)}]
@@ -205,8 +218,9 @@ proc tap_choose {tap} {
     if {$earliest eq "" || $time < [lindex $earliest 1]} {
       set earliest $point
     }
-    # M5 wire of 19 ohm and 0.17 fF a micron into the buffer input and into
-    # the 25 fF pin, plus the buffer
+    # M5 wire of 19 ohm and 0.17 fF a micron from the feed buffer to the tap
+    # buffer's input and from the tap buffer into the 25 fF pin, plus both
+    # buffers
     set expected [expr {$delay + 0.0193 * $length * (5.0 + 0.17 * $length / 2) \
       + 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2)}]
     if {$launch - $time - $expected < $::tap_lead_low} {
@@ -224,11 +238,12 @@ proc tap_choose {tap} {
   if {$best eq ""} {
     error "clock plan: no tree point within $::tap_reach um of $macro/$pin"
   }
-  set input [$buffer findITerm A]
+  set input [$feed findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect [lindex $best 0]
+  $feed setLocation [expr {int([lindex $best 2] * $::tap_dbu)}] [expr {int([lindex $best 3] * $::tap_dbu)}]
   set length [expr {abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)}]
   return [lreplace $tap 7 9 [lindex $best 1] $length $pin_length]
 }
