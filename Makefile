@@ -28,13 +28,14 @@ SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_s
 CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl
 GRT_INPUTS := $(STAMP_DIR)/cts
 ROUTE_INPUTS := $(STAMP_DIR)/grt
-FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
+ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco_hold.tcl $(SDC_FILES) flow/constraints/shift.sdc
+FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
 
 # stage hooks that flow/config.mk does not name, so that synthesis keeps its stamp
 CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CURDIR)/flow/scripts/post_cts.tcl
 FINAL_HOOKS := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report.tcl
 
-.PHONY: model synth outline floorplan global_place place scan cts grt grt-report route final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
+.PHONY: model synth outline floorplan global_place place scan cts grt grt-report route eco final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
 .PHONY: ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
 
 # The test command: sign-off's function checks and the flow through global
@@ -115,8 +116,21 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair the hold misses of each sign-off mode on the routed design, shift
+# first. The stage reads the router's result (5_3_fillcell.odb) and replaces
+# its copy 5_route.odb, which the final stage reads.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl
+eco: route
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- sh -c '\
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift \
+	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco_shift.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func \
+	    ECO_INPUT=$(abspath $(RESULTS))/5_4_eco_shift.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb && \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	@grep -h "eco hold: .* after" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco_*.log
+
 # fill, the final report and the GDS
-final: route
+final: eco
 	$(STAGE) final $(RESULTS)/6_final.gds $(FINAL_INPUTS) -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(FINAL_HOOKS) && $(ORFS) do-gds'
 
@@ -195,13 +209,17 @@ vt-mix:
 hold-buffers:
 	openroad -python -exit flow/checks/hold_buffers.py --odb $(OWN_ODB)
 
-# skew, insertion delay and macro clock lead per domain and mode at both corners
+# skew, insertion delay and macro clock lead per domain and mode at both
+# corners; on the routed database with its extracted parasitics, on the clock
+# tree database (make clock-tree CTS_ODB=...) with placement estimates
+CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CTS_ODB)),$(RESULTS)/6_final.spef)
 clock-tree:
 	mkdir -p $(CHECKS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
-	  CLOCK_ODB=$(abspath $(CTS_ODB))
+	  CLOCK_ODB=$(abspath $(CTS_ODB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
 
-own-checks: reset-x utilization vt-mix hold-buffers clock-tree
+own-checks: reset-x utilization vt-mix hold-buffers
+	$(MAKE) --no-print-directory clock-tree CTS_ODB=$(OWN_ODB)
 
 # scan shift simulation of every chain (Icarus, about 5 minutes)
 PYTHON_EXE ?= python3

@@ -129,9 +129,12 @@ First review
        scan, repair and the clock tree.
      - medium
      - Only the two pass-through flop zones are blocked; the band between
-       them takes logic at reduced density.
+       them takes logic at reduced density. The pins and the two zones span
+       the edge between the macro rows (y = 46 to 94 um), because packed
+       into the band they overflowed global routing.
      - first placement run (utilization and congestion by region, in
-       ``runs/``); ``flow/scripts/check_floorplan.py``
+       ``runs/``); ``flow/scripts/check_floorplan.py``; first and second
+       global route (``runs/grt_first.rst``, ``runs/grt_second.rst``)
    * - R12
      - The hold budget rested on an early macro clock tap set at SS, which
        shrinks to about half at FF where hold binds. By class the hold

@@ -77,10 +77,19 @@ set ::clock_tree_built 1
 cd $root
 read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
 set corners $::env(CORNERS)
-puts "$check: corners $corners, parasitics estimated from placement"
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file isfile $::env(CLOCK_SPEF)]} {
+    fail "$::env(CLOCK_SPEF) not found"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set source "extracted parasitics from [file tail $::env(CLOCK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  set source "parasitics estimated from placement"
+}
+report_worst_slack -max -digits 1
+puts "$check: corners $corners, $source"
 
 # latest arrival of the rising clock edge at a pin, in ps
 proc arrival {pin corner} {

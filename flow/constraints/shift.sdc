@@ -29,18 +29,14 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set_output_delay {*}$scan -max 5000 [get_ports scan_out*]
 
 # functional ports
-# The tester holds them while it shifts. They are timed on scan_clk, so that
-# every register input keeps a check in this mode. Each input keeps the
-# minimum delay of its interface in func mode, because the logic outside
-# that drives it is the same in both modes.
+# The tester holds them while it shifts. They take the west edge's window on
+# scan_clk, so that every register input keeps a check in this mode.
+set held_inputs [get_ports -filter "direction == input" {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}]
 set held_outputs [get_ports -filter "direction == output" {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}]
+set_input_delay {*}$scan -min 0 $held_inputs
+set_input_delay {*}$scan -max 5000 $held_inputs
 set_output_delay {*}$scan -min 0 $held_outputs
 set_output_delay {*}$scan -max 5000 $held_outputs
-set_input_delay {*}$scan -max 5000 [get_ports -filter "direction == input" {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}]
-set_input_delay {*}$scan -min 30 [get_ports -filter "direction == input" mesh_*]
-set_input_delay {*}$scan -min 350 [get_ports -filter "direction == input" {link_tx_* link_rx_*}]
-set_input_delay {*}$scan -min 650 [get_ports pass_in_data*]
-set_input_delay {*}$scan -min 5000 [get_ports ring_in_*]
 
 # asynchronous reset inputs
 # Each reset feeds only the first stage of its synchronizers, which scan_clk

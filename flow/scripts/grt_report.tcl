@@ -32,8 +32,11 @@ report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_cou
 report_checks -path_delay min -scenes [lindex $::env(CORNERS) end] -group_path_count 3 -format end
 
 # Write the router's congestion map for the picture. The heatmap holds data
-# only in a session started with -gui.
+# only in a session started with -gui, and only from a global route run in
+# that session, so the design is routed again here.
 if {[info exists ::env(REPORT_HEATMAP)]} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_iterations 30
   gui::dump_heatmap Routing $::env(REPORT_HEATMAP)
   puts "grt report: congestion map written to $::env(REPORT_HEATMAP)"
 }

@@ -27,11 +27,29 @@ proc find_macros_of {master pattern count} {
 }
 
 # Place one macro with its lower left corner at x y, on the manufacturing grid.
+# Place a macro and move it by less than a track towards the core's middle,
+# so that its M4 pins lie on the M4 routing tracks. Off the tracks, the
+# detailed router finds no access to them (DRT-0418, then DRT-0255).
 proc put_macro {name x y orientation} {
-  set inst [[ord::get_db_block] findInst $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set dbu [$block getDbUnitsPerMicron]
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$tracks getGridPatternY 0] origin count step
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+      set core [$block getCoreArea]
+      set upward [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2}]
+      set shift [expr {$offset == 0 ? 0 : ($upward ? $step - $offset : -$offset)}]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
+      break
+    }
+  }
+  set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
   $inst setPlacementStatus FIRM
   puts [format "macro placement: %-60s %-4s %8.3f %8.3f" $name $orientation $x $y]
 }

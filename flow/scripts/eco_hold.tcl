@@ -1,0 +1,150 @@
+# Gorlitz-SAB hold ECO on the routed design
+
+# One mode a session, because a session cannot drop one SDC for another.
+# make eco runs shift first, then func on the result. The routed database is
+# extracted as the final report does, hold is repaired with HB buffers only,
+# the old cells stay where they are, and only the nets that the new buffers
+# touch are routed again.
+
+fconfigure stdout -buffering line
+set mode $::env(ECO_MODE)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# worst hold and setup slack at each corner
+proc report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco hold: %-5s %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
+      $::mode $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# read the mode's constraints with the tree built, before any parasitics
+set ::clock_tree_built 1
+cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+read_sdc flow/constraints/$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corners before
+
+# note the cells and their places before the repair
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [$inst getLocation]
+}
+
+# Repair hold with the HB delay cells, 5 ps to spare. The platform bars
+# them with all other *xp* cells.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells *HB*xp67*]
+repair_timing -hold -hold_margin 5 -verbose
+
+# Place the new buffers around the old cells, which stay locked. Where a
+# buffer finds no room that way, legalize again with every cell free.
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
+puts "eco hold: $mode added [llength $new_cells] cells"
+
+# Move a buffer that the repair put on a port pin, outside the rows or over
+# a macro, to the cell that it drives. Under the north pins the macros are
+# taller than the legalizer's reach.
+set core [$block getCoreArea]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocked [$inst getBBox]
+  }
+}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set outside [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
+  foreach box $blocked {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set outside 1
+    }
+  }
+  if {!$outside} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      break
+    }
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set legal [expr {![catch {detailed_placement}]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "eco hold: $mode legalizes again with the old cells free"
+  detailed_placement
+}
+check_placement -verbose
+global_connect
+
+# Route the nets of the new and moved cells again. The net that a buffer
+# splits keeps wires to a pin it no longer has, so its wires go too.
+set moved {}
+foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $old_cells [$inst getName]]} {
+    lappend moved $inst
+  }
+}
+puts "eco hold: $mode moved [llength $moved] old cells"
+set touched 0
+foreach inst [concat $new_cells $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "eco hold: $mode cleared the wires of $touched nets"
+if {[llength $new_cells] > 0} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  global_route -end_incremental
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# report each corner on the routed result
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corners after
+report_checks -path_delay min -group_path_count 3 -format end -scenes [lindex $::env(CORNERS) end]
+
+write_db $::env(ECO_OUTPUT)
+puts "eco hold: $mode wrote [file tail $::env(ECO_OUTPUT)]"
