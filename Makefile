@@ -28,7 +28,7 @@ SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_s
 CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl
 GRT_INPUTS := $(STAMP_DIR)/cts
 ROUTE_INPUTS := $(STAMP_DIR)/grt
-ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco_hold.tcl $(SDC_FILES) flow/constraints/shift.sdc
+ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco_hold.tcl $(SDC_FILES)
 FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
 
 # stage hooks that flow/config.mk does not name, so that synthesis keeps its stamp
@@ -116,18 +116,15 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair the hold misses of each sign-off mode on the routed design, shift
-# first. The stage reads the router's result (5_3_fillcell.odb) and replaces
-# its copy 5_route.odb, which the final stage reads.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl
+# Repair the hold misses of both sign-off modes on the routed design. The
+# stage reads the router's result (5_3_fillcell.odb) and replaces its copy
+# 5_route.odb, which the final stage reads.
 eco: route
 	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- sh -c '\
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift \
-	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco_shift.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func \
-	    ECO_INPUT=$(abspath $(RESULTS))/5_4_eco_shift.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
-	@grep -h "eco hold: .* after" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco_*.log
+	@grep -h "eco hold: .*WNS" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco.log
 
 # fill, the final report and the GDS
 final: eco

@@ -89,3 +89,53 @@ not reached or the figure was not measured.
      - --
      - 8,544
      - ``grt_first.rst``
+   * - place-zones
+     - pass-through pins and register zones over y = 46 to 94 um
+     - detailed placement
+     - -10.1
+     - -13.7
+     - -4.3 (before repair)
+     - 0 (global route estimate before the tree)
+     - --
+     - 7,358 (synthesis)
+     - ``grt_second.rst``
+   * - cts-2a
+     - macro tap buffers at the channel mouths, fed from the tree nets
+     - clock tree, repaired
+     - +19.3 (placement parasitics, flow SDC)
+     - 0
+     - +10.0 (FF)
+     - --
+     - --
+     - --
+     - ``cts_second.rst``
+   * - cts-2
+     - a feed buffer at each macro tap's tree point
+     - clock tree, repaired
+     - +25.8 (placement parasitics, flow SDC)
+     - 0
+     - +8.7 (FF)
+     - --
+     - --
+     - 8,714
+     - ``cts_second.rst``
+   * - grt-2
+     - global route of cts-2, functional inputs repaired for shift hold
+     - global route, repaired
+     - +148.9
+     - 0
+     - -13.9 (shift, FF)
+     - 0
+     - --
+     - --
+     - ``grt_second.rst``
+   * - route-1
+     - detailed route of grt-2
+     - detailed route stopped at 20% (DRT-0255, north macro pins off the M4 tracks)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_second.rst``

@@ -31,6 +31,8 @@ TAP_DISTANCE = 30.0
 PASS_SPAN = (46.0, 94.0)
 ZONE = 12.0
 CHAINS = 16
+# wire and slew buffers that repair may put on one chain hop
+BUFFER_HOPS = 20
 
 failures = []
 
@@ -343,6 +345,42 @@ def check_layers(block, settings):
     check({"M8", "M9"} <= supply_layers, f"supply straps on {sorted(supply_layers)} reach M8 and M9")
 
 
+def chain_step(net, seen, index, depth=0):
+    """The next flop's SI pin from a chain net, through lockup latches and
+    buffers. A flop's output also feeds its functional loads, so a buffer is
+    followed only where it leads on to a scan input."""
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen:
+            return iterm
+    if depth >= BUFFER_HOPS:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("DLL", "BUF", "HB")) and iterm.isInputSignal():
+            output = inst.findITerm("Q") or inst.findITerm("Y")
+            if output is not None and output.getNet() is not None:
+                found = chain_step(output.getNet(), seen, index, depth + 1)
+                if found is not None:
+                    return found
+    return None
+
+
+def chain_reaches(net, port, visited, depth):
+    """Whether a net reaches the port through repair's wire buffers."""
+    if net.getName() in visited or depth > BUFFER_HOPS:
+        return False
+    visited.add(net.getName())
+    if port in {b.getName() for b in net.getBTerms()}:
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("BUF", "HB")) and iterm.isInputSignal():
+            output = inst.findITerm("Y")
+            if output is not None and output.getNet() is not None and chain_reaches(output.getNet(), port, visited, depth + 1):
+                return True
+    return False
+
+
 def check_scan(block, chains):
     print("scan")
     scan = plain = latches = 0
@@ -365,22 +403,15 @@ def check_scan(block, chains):
         length = 0
         net = bterm.getNet() if bterm else None
         while net is not None and length <= 20000:
-            following = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                if iterm.getMTerm().getName() == "SI" and inst.getName() not in seen:
-                    seen.add(inst.getName())
-                    length += 1
-                    following = inst.findITerm("QN").getNet()
-                    break
-                if inst.getMaster().getName().startswith(("DLL", "BUF", "HB")) and iterm.isInputSignal():
-                    following = inst.findITerm("Q" if inst.findITerm("Q") else "Y").getNet()
-                    break
-            if following is None:
-                ends = {b.getName() for b in net.getBTerms()}
-                check(f"scan_out[{index}]" in ends, f"chain {index} ends on scan_out[{index}] after {length} flops")
+            step = chain_step(net, seen, index)
+            if step is None:
+                check(chain_reaches(net, f"scan_out[{index}]", set(), 0),
+                      f"chain {index} ends on scan_out[{index}] after {length} flops")
                 break
-            net = following
+            inst = step.getInst()
+            seen.add(inst.getName())
+            length += 1
+            net = inst.findITerm("QN").getNet()
         lengths.append(length)
     check(sum(lengths) == scan, f"chains hold {sum(lengths)} of {scan} scan flops")
     check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")

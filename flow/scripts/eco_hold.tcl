@@ -1,38 +1,60 @@
 # Gorlitz-SAB hold ECO on the routed design
 
-# One mode a session, because a session cannot drop one SDC for another.
-# make eco runs shift first, then func on the result. The routed database is
-# extracted as the final report does, hold is repaired with HB buffers only,
-# the old cells stay where they are, and only the nets that the new buffers
-# touch are routed again.
+# Hold is repaired for both modes in one session, so that the design is
+# routed again only once. The flow SDC leaves test_mode and scan_en free, so
+# scan_clk reaches every register beside the functional clocks. The held
+# functional ports get shift mode's 0 ps minimum against scan_clk on top.
+# The routed database is extracted as the final report does, hold is
+# repaired with HB buffers only, the old cells stay where they are, and only
+# the nets that the new buffers touch are routed again.
 
 fconfigure stdout -buffering line
-set mode $::env(ECO_MODE)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches from the database, so the routed
+# input is extracted in a session of its own that writes only the SPEF.
+set spef [file rootname $::env(ECO_OUTPUT)]_before.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+set command [list [info nameofexecutable] -no_init -no_splash -exit [info script]]
+set ::env(ECO_EXTRACT) 1
+exec {*}$command >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
 # worst hold and setup slack at each corner
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
-    puts [format "eco hold: %-5s %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
-      $::mode $label $corner \
+    puts [format "eco hold: %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
+      $label $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
 }
 
-# read the mode's constraints with the tree built, before any parasitics
+# read the constraints with the tree built, before any parasitics
 set ::clock_tree_built 1
 cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-read_sdc flow/constraints/$mode.sdc
+read_sdc flow/constraints/flow.sdc
+set scan [at_mean_arrival scan_clk]
+set held {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}
+set_input_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == input" $held]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == output" $held]
+
+# With the tree built, test_mode's bound takes the mean scan_clk latency as
+# its start and fails, as in cts_repair.tcl. Both sign-off modes hold
+# test_mode constant, and this stage repairs hold only.
+set_false_path -setup -from [get_ports test_mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $spef
 report_corners before
 
 # note the cells and their places before the repair
@@ -42,8 +64,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold with the HB delay cells, 5 ps to spare. The platform bars
-# them with all other *xp* cells.
+# them with all other *xp* cells. The router follows the changes from here.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5 -verbose
@@ -62,7 +86,7 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-puts "eco hold: $mode added [llength $new_cells] cells"
+puts "eco hold: added [llength $new_cells] cells"
 
 # Move a buffer that the repair put on a port pin, outside the rows or over
 # a macro, to the cell that it drives. Under the north pins the macros are
@@ -100,7 +124,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {!$legal} {
-  puts "eco hold: $mode legalizes again with the old cells free"
+  puts "eco hold: legalizes again with the old cells free"
   detailed_placement
 }
 check_placement -verbose
@@ -114,7 +138,7 @@ foreach inst $locked {
     lappend moved $inst
   }
 }
-puts "eco hold: $mode moved [llength $moved] old cells"
+puts "eco hold: moved [llength $moved] old cells"
 set touched 0
 foreach inst [concat $new_cells $moved] {
   foreach iterm [$inst getITerms] {
@@ -129,22 +153,18 @@ foreach inst [concat $new_cells $moved] {
     }
   }
 }
-puts "eco hold: $mode cleared the wires of $touched nets"
-if {[llength $new_cells] > 0} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  global_route -end_incremental
-  set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1
-}
+puts "eco hold: cleared the wires of $touched nets"
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+write_db $::env(ECO_OUTPUT)
+puts "eco hold: wrote [file tail $::env(ECO_OUTPUT)]"
 
 # report each corner on the routed result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_corners after
 report_checks -path_delay min -group_path_count 3 -format end -scenes [lindex $::env(CORNERS) end]
-
-write_db $::env(ECO_OUTPUT)
-puts "eco hold: $mode wrote [file tail $::env(ECO_OUTPUT)]"
