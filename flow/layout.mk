@@ -17,6 +17,11 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
 export PLACE_DENSITY = 0.62
+# The routability mode ended 'could not reach target' with a weighted
+# congestion of 1.39 and spread the cells evenly over the core, which made
+# the wire 42% longer (placed HPWL 838,000 um against 592,000 um) and left
+# global route with overflow. Timing-driven placement stays on.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 

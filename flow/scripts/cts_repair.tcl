@@ -30,13 +30,16 @@ read_sdc $::env(FLOW_SDC_FILE)
 # these paths out rather than bury the reset tree in buffers.
 set_false_path -setup -from [get_ports test_mode]
 
-# Repair hold at the functional inputs down to a 0 ps minimum delay, the
-# shift mode's. shift.sdc times these inputs on scan_clk from 0 ps, while
-# the flow SDC gives them 30 to 5,000 ps against their own clocks, so global
-# route missed shift hold by 28 ps at the mesh inputs (run grt-1).
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" {mesh_* pass_in_data*}]
-set_input_delay {*}[at_mean_arrival link_clk] -min 0 [get_ports -filter "direction == input" {link_tx_* link_rx_*}]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_in_*]
+# Repair hold at the held functional ports as shift mode times them too:
+# from 0 ps against the mean scan_clk arrival over all three trees. The flow
+# SDC gives them 30 to 5,000 ps against their own clocks, and global route
+# missed shift hold by 28 ps at the mesh inputs (run grt-1) and, with 0 ps
+# against their own clocks, by 14 ps at the mesh inputs and 10 ps at the
+# ring outputs (run grt-2).
+set scan [at_mean_arrival scan_clk]
+set held {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}
+set_input_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == input" $held]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == output" $held]
 
 # estimate parasitics with the clock wires on M5, as in the tree step
 source $::env(PLATFORM_DIR)/setRC.tcl
