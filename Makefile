@@ -26,10 +26,10 @@ GLOBAL_PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scripts/io_placement.tcl flow
 PLACE_INPUTS := $(STAMP_DIR)/global_place flow/scripts/connect_supplies.tcl
 SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_shift_tb.sv
 CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl
-GRT_INPUTS := $(STAMP_DIR)/cts
+GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS := $(STAMP_DIR)/grt
 ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco_hold.tcl $(SDC_FILES)
-FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
+FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
 
 # stage hooks that flow/config.mk does not name, so that synthesis keeps its stamp
 CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CURDIR)/flow/scripts/post_cts.tcl
@@ -94,10 +94,11 @@ cts: scan
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair'
 	@grep "cts repair: after" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/4_2_cts_repair.log
 
-# Global route and its repair keep the hold margin of cts_repair.tcl.
+# Global route and its repair keep the hold margin of cts_repair.tcl, with
+# the layer adjustment of pre_global_route.tcl.
 grt: cts
 	$(STAGE) grt $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10
+	  $(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/pre_global_route.tcl
 	@grep -E "GRT-0096|GRT-0101|overflow" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_1_grt.log | tail -4
 
 # timing of each mode at both corners after global route, and the
@@ -116,18 +117,18 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair the hold misses of both sign-off modes on the routed design. The
-# stage reads the router's result (5_3_fillcell.odb) and replaces its copy
-# 5_route.odb, which the final stage reads.
+# Repair the hold misses of both sign-off modes on the routed design, from
+# the router's result (5_3_fillcell.odb) to 5_4_eco.odb. The stage is not
+# part of the chain to the GDS yet: it has not run to the end on a routed
+# design.
 eco: route
-	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- sh -c '\
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb && \
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb
 	@grep -h "eco hold: .*WNS" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco.log
 
 # fill, the final report and the GDS
-final: eco
+final: route
 	$(STAGE) final $(RESULTS)/6_final.gds $(FINAL_INPUTS) -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(FINAL_HOOKS) && $(ORFS) do-gds'
 

@@ -1,0 +1,93 @@
+==========================
+First routed design
+==========================
+
+The macros' move onto the M4 tracks (``runs/grt_second.rst``) started the
+flow again from the floorplan. Three runs followed before the design could
+be routed in detail.
+
+Spread placement (place-spread)
+===============================
+
+With the macros 30 nm lower, the global placer's routability mode ended
+without reaching its target::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1005] Routability final weighted congestion: 1.3903
+
+and the legalized design had its cells spread evenly over the core, with
+838,000 um of placed wire against 592,000 um in run place-zones. Global
+route (grt-3a) then used 50% of the tracks and stopped with 19 overflow
+after 30 iterations (GRT-0116), with 1,280,000 um of wire against 838,000
+um in run grt-2. ``GPL_ROUTABILITY_DRIVEN = 0`` in ``flow/layout.mk`` keeps
+the timing-driven placement and drops the routability mode. The next
+placement (place-3) came back to 591,000 um and 54.3% placed utilization,
+and the floorplan check passes on it.
+
+The same run showed a fault of the floorplan check's chain trace: it
+followed the first buffer on a flop's output net, which can be a
+functional load, and stopped after a few buffers on a long hop to
+``scan_out``. It failed 13 chains that the shift simulation passed. The
+trace now takes a scan input first and follows buffers only where they
+lead on to one, and it still fails a copy with the first hop of chain 5
+cut.
+
+Clock tree (cts-4)
+==================
+
+The tree of place-3 was built as in run cts-2, and its repair also gave the
+held functional ports shift mode's 0 ps minimum against the mean scan_clk
+arrival. ``make clock-tree`` (placement parasitics) gave:
+
+=====  ======  ======  ===============  ===============  =========  =====  =======
+Mode   Domain  Corner  Registers        Macros           Insertion  Skew   Verdict
+=====  ======  ======  ===============  ===============  =========  =====  =======
+func   core    slow    338.0 to 381.5   206.0 to 339.6   381.5      175.5  FAIL
+func   core    fast    230.2 to 270.5   134.7 to 236.4   270.5      135.8  FAIL
+func   link    slow    255.4 to 270.4   202.6 to 227.2   270.4      67.8   PASS
+func   link    fast    159.7 to 174.3   121.5 to 143.1   174.3      52.8   PASS
+func   ring    slow    164.3 to 169.4                    169.4      5.1    PASS
+func   ring    fast    100.0 to 105.2                    105.2      5.2    PASS
+shift  core    slow    408.2 to 451.8   276.2 to 409.9   451.8      175.5  FAIL
+shift  core    fast    284.2 to 324.5   188.7 to 290.4   324.5      135.8  FAIL
+shift  link    slow    328.7 to 343.8   276.0 to 300.6   343.8      67.8   PASS
+shift  link    fast    219.9 to 234.5   181.7 to 203.3   234.5      52.8   PASS
+shift  ring    slow    256.5 to 261.6                    261.6      5.1    PASS
+shift  ring    fast    172.9 to 178.1                    178.1      5.2    PASS
+=====  ======  ======  ===============  ===============  =========  =====  =======
+
+The worst macro lead is -4.4 ps at FF (``u_data_buffer.g_data[6]`` against
+``merge_data[129]``). The repair inserted 1,524 hold buffers, 155.5 um2 or
+1.79% of the standard-cell area (``make hold-buffers``)::
+
+   macro inputs          6       0.6   0.01%
+   FIFO macro pins       0       0.0   0.00%
+   scan shift          360      36.7   0.42%
+   mesh inputs         437      44.6   0.51%
+   band hops           616      62.9   0.72%
+   other               105      10.7   0.12%
+
+The class named band hops holds the buffers at the pass-through registers'
+inputs. The plan gave it none, because in func mode the bus arrives 650 ps
+after the clock. In shift mode the same inputs are timed from 0 ps against
+scan_clk, and each first-stage register needs about one HB buffer; this is
+the class that needed more than planned.
+
+Global route (grt-3 and grt-4)
+==============================
+
+Global route of cts-4 with the platform's 25% layer adjustment (grt-3)
+ended 30 iterations with one overflow::
+
+   M6              524470        187080           35.67%             1 /  0 /  1
+   Total          3841437       1260267           32.81%             1 /  0 /  1
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 17%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+at x = 5.1 um, y = 65 um, an M6 gcell at the west pass-through zone's pins
+(capacity 16, usage 17). ``flow/scripts/pre_global_route.tcl`` sets the
+adjustment to 20% on M2 to M7. Run grt-4 then routed without overflow in
+4.5 minutes, against 11 to 33 minutes at 25%::
+
+   Total          4063813       1209893           29.77%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 816922 um
