@@ -36,7 +36,7 @@ CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CU
 FINAL_HOOKS := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report.tcl
 
 .PHONY: model synth outline floorplan global_place place scan cts grt grt-report route eco final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
-.PHONY: ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
+.PHONY: gds-image ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
 
 # The test command: sign-off's function checks and the flow through global
 # placement with its checks, side by side. ORFS runs its own steps in order
@@ -182,6 +182,10 @@ layout-image: place
 	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_DUMP=$(CHECKS)/layout.boxes \
 	  openroad -no_init -exit flow/scripts/layout_dump.tcl
 	python3 flow/scripts/layout_image.py $(CHECKS)/layout.boxes build/gorlitz_sab_placed.png
+
+# picture of the final layout from its GDS
+gds-image:
+	$(PYTHON_EXE) flow/scripts/gds_image.py $(RESULTS)/6_final.gds build/gorlitz_sab_routed.png
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/gorlitz_sab/$(FLOW_VARIANT) $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT) \

@@ -36,6 +36,7 @@ report_checks -path_delay min -scenes [lindex $::env(CORNERS) end] -group_path_c
 # that session, so the design is routed again here.
 if {[info exists ::env(REPORT_HEATMAP)]} {
   source $::env(FASTROUTE_TCL)
+  source [file join [pwd] flow/scripts/pre_global_route.tcl]
   global_route -allow_congestion -congestion_iterations 30
   gui::dump_heatmap Routing $::env(REPORT_HEATMAP)
   puts "grt report: congestion map written to $::env(REPORT_HEATMAP)"
