@@ -91,3 +91,24 @@ adjustment to 20% on M2 to M7. Run grt-4 then routed without overflow in
 
    Total          4063813       1209893           29.77%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 816922 um
+
+Its repair met setup in the flow SDC (+3.2 ps) and added 211 hold buffers.
+``make grt-report`` read each mode's SDC with the parasitics of the route
+guides, in ps:
+
+=====  ======  =========  =========  ========  ========
+Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=====  ======  =========  =========  ========  ========
+func   slow    129.0      0          12.2      0
+func   fast    324.1      0          -3.5      -31.0
+shift  slow    623.6      0          -23.5     -68.5
+shift  fast    773.3      0          -21.1     -230.1
+=====  ======  =========  =========  ========  ========
+
+The func misses are again at the write data of data buffer macro
+``g_data[6]``. The shift misses are at mesh inputs whose pins stand over
+the accumulator macros on the north edge (``in_flit[305]``, -21.1 ps, and
+``in_flit[304]``). The repair after the tree met them with placement
+parasitics. Why they lost the margin at global route was not analysed;
+the hold ECO (``make eco``) is written for such misses but has not yet run
+to the end.

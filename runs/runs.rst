@@ -139,3 +139,53 @@ not reached or the figure was not measured.
      - --
      - --
      - ``grt_second.rst``
+   * - place-spread
+     - macros on the M4 tracks (routability-driven placement)
+     - global route (19 overflow, GRT-0116)
+     - --
+     - --
+     - --
+     - 19
+     - --
+     - --
+     - ``route_first.rst``
+   * - place-3
+     - routability mode off
+     - detailed placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8,293 (cells and taps)
+     - ``route_first.rst``
+   * - cts-4
+     - clock tree of place-3, held ports repaired against scan_clk
+     - clock tree, repaired
+     - +21.1 (placement parasitics, flow SDC)
+     - 0
+     - +7.8 (FF)
+     - --
+     - --
+     - 8,689
+     - ``route_first.rst``
+   * - grt-3
+     - global route of cts-4, 25% layer adjustment
+     - global route (1 overflow, GRT-0116)
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - --
+     - ``route_first.rst``
+   * - grt-4
+     - 20% layer adjustment
+     - global route, repaired
+     - +129.0
+     - 0
+     - -23.5 (shift, SS)
+     - 0
+     - --
+     - --
+     - ``route_first.rst``

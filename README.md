@@ -11,15 +11,30 @@ asynchronous functional clocks plus a scan clock.
 
 ![Placed layout](doc/images/gorlitz_sab_placed.png)
 
-*Detailed placement of run place-scan (`make layout-image`): macros in grey, standard
-cells in blue, the pass-through register zones at the west and east edges.*
+*Detailed placement of run place-3 (`make layout-image`): macros in grey, standard
+cells in blue, the pass-through register zones along the west and east edges.*
 
-The design is **not signed off**. This revision has the specification, the full RTL,
-the bench, the protocol models, constraints for both modes and the flow through
-detailed placement with stitched scan chains, a first clock tree and a first
-global route (`runs/`). Detailed routing, GDS and the whole `signoff run` are not
-done yet, and `signoff/pending` lists every check that
-can't pass until they are. The RTL is not frozen, so the outline is not fixed yet.
+The design is **not signed off**. This revision takes the full design through
+scan insertion, clock trees and a clean global route (`runs/`). Its first detailed
+route stopped on macro pins off the routing tracks, which the floorplan now
+fixes; the second was still running when this revision was written, so there is
+no GDS and no whole `signoff run` yet. `signoff/pending` lists every open check
+with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit `574a4bc` (the last change under `rtl/`). The
+outline that the 54% starting utilization gives, and that every run since
+place-8 has used, is fixed with it:
+
+| Item | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 225.558 | 142.830 | 32,216.5 |
+| Core | 221.238 | 138.510 | 30,643.7 |
+
+The core is 1.597:1, and 53.9% of it is planned for the 24 macros and the
+synthesized cells. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 ## Targets and measured results
 
@@ -28,42 +43,46 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | func setup WNS +24.7 ps, TNS 0 (placement parasitics, ideal clocks) | place-scan |
-| Hold | met at SS and FF in both modes | -- (before clock trees: -4.2 ps at macro inputs) | place-scan |
-| Size | about 50,000 cells | 56,843 standard cells, 7,358 um2, 24 macros | synth-8 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | core 221.24 x 138.51 um (1.597:1), 53.7% | place-8 |
-| SLVT share | at most 35% of cells | 16.8% after the clock tree | cts-1 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 175.5 ps skew with macro pins (46 ps among registers), 389 ps insertion in func and 451 ps in shift at SS; link 82.5 ps and 344 ps; ring 5.6 ps and 259 ps (missed) | cts-1 |
-| Hold-buffer area | under 10% of standard-cell area | 0.59% (497 buffers, 50.7 um2) after the clock tree, before routing | cts-1 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | func setup WNS +129.0 ps, TNS 0 at SS (global route parasitics, propagated clocks); shift +623.6 ps | grt-4 |
+| Hold | met at SS and FF in both modes | func -3.5 ps at FF (data buffer write data), shift -23.5 ps at SS and -21.1 ps at FF (mesh inputs) at global route (missed) | grt-4 |
+| Size | about 50,000 cells | 56,867 standard cells, 7,358 um2 at synthesis; 8,689 um2 of standard cells after the clock tree and its repair | synth-8, cts-4 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.9% planned, 54.3% placed | place-3 |
+| SLVT share | at most 35% of cells | 16.7% after the clock tree | cts-2 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 381.5 ps insertion and 175.5 ps skew with the macro pins (43.6 ps among registers) in func at SS, 451.8 ps in shift; link 270.4 ps and 67.8 ps; ring 169.4 ps and 5.1 ps; worst macro lead -4.4 ps at FF against 25 ps (core missed) | cts-4 |
+| Hold-buffer area | under 10% of standard-cell area | 1.79% (1,524 buffers, 155.5 um2) after the clock tree, before routing | cts-4 |
 | Static IR drop | 2.5% per rail | -- | -- |
-| Layers | signal M1 to M7, power M8 and M9 | global route on M2 to M7 leaves 545 overflow, all in the two pass-through zones | grt-1 |
+| Layers | signal M1 to M7, power M8 and M9 | global route on M2 to M7 with no overflow; detailed route not finished in this revision | grt-4 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutants |
-| Scan | 16 chains balanced within one flop | 658 to 659 flops, 2 lockup latches; shift simulation passes on the placed netlist | place-scan |
+| Scan | 16 chains balanced within one flop | 658 to 659 flops, 2 lockup latches; shift simulation passes on the placed netlist | place-3, place-3 |
 
-The block is one flat level, so timing needs no flat run across a hierarchy of its
-own: sign-off times the whole layout at once.
+The block is one flat level, so no flat-timing script across a hierarchy is
+needed: sign-off times the whole layout at once.
 
-Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, about 3.5
-minutes).
+Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, about
+3.5 minutes).
 
 ## Using the repository
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | about 30 minutes |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | about 22 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
-| `make place` | Synthesis to detailed placement in `build/flow` | about 40 minutes |
-| `make cts`, `make grt` | Clock trees with hold repair, and global route, with their reports (`make clock-tree`, `make hold-buffers`, `make grt-report`) | about 20 minutes each |
-| `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks; it has not been run to the end yet | hours |
+| `make place` | Synthesis to detailed placement in `build/flow` | about 15 minutes |
+| `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their repair, global route with its repair | about 4, 8 and 15 minutes |
+| `make route`, `make final` | Detailed route, fill, the final report with extraction, and the GDS | over an hour for the detailed route |
+| `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks | hours; not yet run to the end |
+| `make eco` | Hold ECO on the routed design in both modes (`flow/scripts/eco_hold.tcl`); written, not yet run to the end, and not part of `make signoff` | -- |
+| `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
+| `make grt-report`, `make placement-report`, `make layout-image` | Slack per mode and corner at global route with the congestion picture, slack after placement, and the placed layout picture | minutes each |
 
 `build/` holds every result and is not committed. Each flow stage is redone when the
 content of its inputs changes (`flow/scripts/stage.sh`).
 
 The project needs these tools on the machine: `signoff` (the sign-off command, which
-judges every check it names), OpenROAD-flow-scripts with the ASAP7 platform
+judges every check it names; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with the ASAP7 platform
 (`/opt/orfs/flow`), OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus
 Verilog, KLayout's Python module, and `rumur` for the models.
 
