@@ -112,3 +112,21 @@ the accumulator macros on the north edge (``in_flit[305]``, -21.1 ps, and
 parasitics. Why they lost the margin at global route was not analysed;
 the hold ECO (``make eco``) is written for such misses but has not yet run
 to the end.
+
+Detailed route (route-2)
+========================
+
+The detailed route of grt-4 (``make route``, eight threads) found access to
+every macro pin this time and ran without an error. Its first passes::
+
+   [INFO DRT-0199]   Number of violations = 25380.    (pass 0, about 22 minutes)
+   [INFO DRT-0199]   Number of violations = 3572.     (pass 1)
+   [INFO DRT-0199]   Number of violations = 2525.     (pass 2, 22 minutes)
+
+After pass 2, 834 of the 2,525 markers were end-of-line keep-outs on M2,
+399 metal spacing on M3 and 416 shorts and rechecks on M2 and M3, with
+702,950 um of wire. The route was still in pass 3 when this revision was
+written and was not taken further, so there is no routed database, GDS or
+whole sign-off run from it. At this rate the router needs more than the
+hour that the plan allowed: the next runs should look at the M2 markers
+(pin access of the dense SDFH rows) before a longer route is started.
