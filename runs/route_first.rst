@@ -67,11 +67,15 @@ The worst macro lead is -4.4 ps at FF (``u_data_buffer.g_data[6]`` against
    band hops           616      62.9   0.72%
    other               105      10.7   0.12%
 
+Against the plan's budget table (macro inputs 150 um2, scan shift 70, mesh
+inputs 40, band hops 0, 260 in all), two classes needed more than planned.
 The class named band hops holds the buffers at the pass-through registers'
 inputs. The plan gave it none, because in func mode the bus arrives 650 ps
 after the clock. In shift mode the same inputs are timed from 0 ps against
-scan_clk, and each first-stage register needs about one HB buffer; this is
-the class that needed more than planned.
+scan_clk, and each first-stage register needs about one HB buffer. The
+mesh inputs (44.6 um2 against 40) need more for the same reason: shift mode
+times them from 0 ps instead of func mode's 30 ps. The total, 155.5 um2,
+stays within the plan's 260 um2.
 
 Global route (grt-3 and grt-4)
 ==============================
