@@ -121,16 +121,21 @@ Detailed route (route-2)
 ========================
 
 The detailed route of grt-4 (``make route``, eight threads) found access to
-every macro pin this time and ran without an error. Its first passes::
+every macro pin this time and ran without an error. Markers after each
+pass::
 
-   [INFO DRT-0199]   Number of violations = 25380.    (pass 0, about 22 minutes)
-   [INFO DRT-0199]   Number of violations = 3572.     (pass 1)
-   [INFO DRT-0199]   Number of violations = 2525.     (pass 2, 22 minutes)
+   pass 0   25,380   (about 22 minutes)
+   pass 1    3,572
+   pass 2    2,525   (22 minutes)
+   pass 3       96
+   pass 4       25
+   pass 5       20
+   pass 6       19
+   pass 7       19   (20 seconds)
 
-After pass 2, 834 of the 2,525 markers were end-of-line keep-outs on M2,
-399 metal spacing on M3 and 416 shorts and rechecks on M2 and M3, with
-702,950 um of wire. The route was still in pass 3 when this revision was
-written and was not taken further, so there is no routed database, GDS or
-whole sign-off run from it. At this rate the router needs more than the
-hour that the plan allowed: the next runs should look at the M2 markers
-(pin access of the dense SDFH rows) before a longer route is started.
+After pass 2 most markers were end-of-line keep-outs on M2 (834 of 2,525);
+the 19 left after pass 7 are 11 metal spacing markers on M1, M3 and M4, 7
+end-of-line markers on M2, and one short on M2, with 703,028 um of wire.
+The router was in its first stubborn-tile pass (pass 8) when this revision
+was written, about 100 minutes after it started, and was not taken further,
+so there is no routed database, GDS or whole sign-off run from it.

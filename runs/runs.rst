@@ -191,11 +191,11 @@ not reached or the figure was not measured.
      - ``route_first.rst``
    * - route-2
      - detailed route of grt-4, macro pins on the tracks
-     - detailed route, not finished (2,525 markers after pass 2)
+     - detailed route, not finished (19 markers after pass 7)
      - --
      - --
      - --
      - 0
-     - 2,525 (pass 2)
+     - 19 (pass 7)
      - --
      - ``route_first.rst``

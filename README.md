@@ -17,7 +17,7 @@ cells in blue, the pass-through register zones along the west and east edges.*
 The design is **not signed off**. This revision takes the full design through
 scan insertion, clock trees and a clean global route (`runs/`). Its first detailed
 route stopped on macro pins off the routing tracks, which the floorplan now
-fixes; the second had 2,525 markers left after three passes and was still
+fixes; the second had 19 markers left after eight passes and was still
 running when this revision was written, so there is no GDS and no whole
 `signoff run` yet. `signoff/pending` lists every open check
 with its figure.
