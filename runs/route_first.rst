@@ -136,6 +136,55 @@ pass::
 After pass 2 most markers were end-of-line keep-outs on M2 (834 of 2,525);
 the 19 left after pass 7 are 11 metal spacing markers on M1, M3 and M4, 7
 end-of-line markers on M2, and one short on M2, with 703,028 um of wire.
-The router was in its first stubborn-tile pass (pass 8) when this revision
-was written, about 100 minutes after it started, and was not taken further,
-so there is no routed database, GDS or whole sign-off run from it.
+
+The router finished after 64 passes, about 138 minutes after it started,
+with four markers left, all M4 spacing at y = 23.76 um::
+
+   violation type: Metal Spacing
+	srcs: inst:u_response_combiner/u_data_buffer.g_data\[0\].u_data/u_macro net:u_response_combiner/line_data\[64\]
+	bbox = (153.8550, 23.7600) - (153.8790, 23.8080) on Layer M4
+
+That is the line where the upper data buffer macro of each column stands on
+the lower one with no gap. The wire to the lower macro's topmost pin
+(``line_data[64]``, ``[192]``, ``[320]`` and ``[448]``) comes within the
+spacing rule of the upper macro's M4 obstruction. A small gap between the
+stacked macros, or a blockage on M4 over that pin's end, removes them.
+The antenna check found no violation (ASAP7 has no antenna rules).
+
+Final database (final-1)
+========================
+
+``make final`` filled the design, wrote ``6_final.odb`` and the extracted
+``6_final.spef``, and merged the GDS in 6.5 minutes. The picture
+``doc/images/gorlitz_sab_routed.png`` (``make gds-image``) shows its M2 to
+M9 shapes. The project's own checks on it gave:
+
+- ``make utilization``: aspect 1.5973:1, starting utilization 53.70%,
+  current 55.67% (PASS).
+- ``make vt-mix``: SLVT 16.42% of 61,968 cells (PASS).
+- ``make hold-buffers``: 1,735 buffers, 170.9 um2 or 1.96% of the
+  standard-cell area (PASS); 694 at the pass-through inputs, 473 on scan
+  hops, 451 at mesh inputs, 11 at macro inputs, 106 others.
+- ``make scan-shift`` on the routed netlist: 16 chains, 724 pattern bits,
+  1,384 cycles of 10 ns, no mismatch (PASS in 241 s).
+- ``make clock-tree`` with the extracted parasitics (FAIL on the core
+  domain and the macro lead):
+
+=====  ======  ======  ===============  ===============  =========  =====  =======
+Mode   Domain  Corner  Registers        Macros           Insertion  Skew   Verdict
+=====  ======  ======  ===============  ===============  =========  =====  =======
+func   core    slow    301.1 to 338.5   180.5 to 293.4   338.5      158.0  FAIL
+func   link    slow    249.8 to 262.6   200.7 to 215.3   262.6      61.9   PASS
+func   ring    slow    164.4 to 169.1                    169.1      4.7    PASS
+shift  core    slow    362.0 to 399.3   241.3 to 354.2   399.3      158.0  FAIL
+shift  link    slow    302.0 to 314.8   252.9 to 267.5   314.8      61.9   PASS
+shift  ring    slow    233.2 to 237.9                    237.9      4.7    PASS
+=====  ======  ======  ===============  ===============  =========  =====  =======
+
+At the fast corner the core reads 212.2 ps and 104.0 ps of skew in func
+mode, 254.8 ps in shift mode; link and ring pass there. Among the core
+registers alone the skew is 37.4 ps. The worst macro lead is 4.6 ps at FF
+(``u_data_buffer.g_data[6]`` against ``merge_data[128]``), against 25 ps.
+With extracted parasitics the core insertion meets 350 ps in func mode;
+it misses by 49 ps in shift mode, and the skew misses because of the early
+macro taps.

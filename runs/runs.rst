@@ -191,11 +191,31 @@ not reached or the figure was not measured.
      - ``route_first.rst``
    * - route-2
      - detailed route of grt-4, macro pins on the tracks
-     - detailed route, not finished (19 markers after pass 7)
+     - detailed route (4 markers, M4 spacing at the stacked data buffer macros)
      - --
      - --
      - --
      - 0
-     - 19 (pass 7)
+     - 4 (router)
      - --
      - ``route_first.rst``
+   * - final-1
+     - fill, extraction and GDS of route-2
+     - GDS
+     - +4.1 (sign-off, SS)
+     - 0
+     - +5.0 (shift, FF)
+     - 0
+     - 4 (router)
+     - 8,705
+     - ``route_first.rst``
+   * - signoff-1
+     - whole sign-off run on final-1, both modes, SS, TT and FF
+     - sign-off (not passed)
+     - +4.1
+     - 0
+     - +5.0
+     - --
+     - 4 (routing check)
+     - 8,705
+     - ``signoff_first.rst``

@@ -6,6 +6,9 @@ import sys
 
 import klayout.lay as lay
 
+# ASAP7 GDS layers of M2 to M9
+ROUTING_LAYERS = {20, 30, 40, 50, 60, 70, 80, 90}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Draw the GDS to a PNG with every layer shown.")
@@ -21,6 +24,20 @@ def main():
     view.load_layout(arguments.gds, True)
     view.max_hier()
     view.zoom_fit()
+
+    # show the routing layers M2 to M9 only, which the cells' own layers
+    # would otherwise cover
+    shown = 0
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        visible = node.source_layer in ROUTING_LAYERS
+        node.visible = visible
+        shown += visible
+        layers.next()
+    if shown == 0:
+        print("gds image: no routing layer found in the GDS", file=sys.stderr)
+        return 1
 
     # draw it
     view.save_image(arguments.png, arguments.width, arguments.height)

@@ -9,18 +9,19 @@ data. A 576-bit bus of the neighbouring I/O bridge passes through it. The block 
 flat level, `gorlitz_sab`, in ASAP7 at 850 MHz, with 24 SRAM macros and three
 asynchronous functional clocks plus a scan clock.
 
-![Placed layout](doc/images/gorlitz_sab_placed.png)
+![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*Detailed placement of run place-3 (`make layout-image`): macros in grey, standard
-cells in blue, the pass-through register zones along the west and east edges.*
+*M2 to M9 of the final GDS of run final-1 (`make gds-image`). The supply straps run
+on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
+stand along the north and south edges. The placement is in
+`doc/images/gorlitz_sab_placed.png` and the congestion map of global route in
+`doc/images/gorlitz_sab_grt_congestion.png`.*
 
-The design is **not signed off**. This revision takes the full design through
-scan insertion, clock trees and a clean global route (`runs/`). Its first detailed
-route stopped on macro pins off the routing tracks, which the floorplan now
-fixes; the second had 19 markers left after eight passes and was still
-running when this revision was written, so there is no GDS and no whole
-`signoff run` yet. `signoff/pending` lists every open check
-with its figure.
+The design is **not signed off**. This revision takes the full design through scan
+insertion, clock trees, global and detailed routing to a GDS (run final-1), and the
+whole `signoff run` has run on it in both modes at both corners (run signoff-1,
+`runs/signoff_first.rst`). Setup and hold are met in both modes at every corner (worst setup +4.1 ps at SS, worst hold +5.0 ps), and DRC, LVS, equivalence, gate-level simulation and power pass. Static IR drop (3.6%), five further checks and the core clock's skew remain open. Every miss stands in `signoff/pending` with its
+figure.
 
 ## RTL freeze
 
@@ -44,20 +45,20 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | func setup WNS +129.0 ps, TNS 0 at SS (global route parasitics, propagated clocks); shift +623.6 ps | grt-4 |
-| Hold | met at SS and FF in both modes | func -3.5 ps at FF (data buffer write data), shift -23.5 ps at SS and -21.1 ps at FF (mesh inputs) at global route (missed) | grt-4 |
-| Size | about 50,000 cells | 56,867 standard cells, 7,358 um2 at synthesis; 8,689 um2 of standard cells after the clock tree and its repair | synth-8, cts-4 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.9% planned, 54.3% placed | place-3 |
-| SLVT share | at most 35% of cells | 16.7% after the clock tree | cts-2 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 381.5 ps insertion and 175.5 ps skew with the macro pins (43.6 ps among registers) in func at SS, 451.8 ps in shift; link 270.4 ps and 67.8 ps; ring 169.4 ps and 5.1 ps; worst macro lead -4.4 ps at FF against 25 ps (core missed) | cts-4 |
-| Hold-buffer area | under 10% of standard-cell area | 1.79% (1,524 buffers, 155.5 um2) after the clock tree, before routing | cts-4 |
-| Static IR drop | 2.5% per rail | -- | -- |
-| Layers | signal M1 to M7, power M8 and M9 | global route on M2 to M7 with no overflow; detailed route not finished in this revision | grt-4 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +4.1 ps (func, SS, core reset synchronizer into the combiner) | signoff-1 |
+| Hold | met at SS and FF in both modes | met: worst +5.0 ps (shift, FF, held mesh input), +6.6 ps in func at FF | signoff-1 |
+| Size | about 50,000 cells | 56,867 standard cells and 7,358 um2 at synthesis; 61,968 cells after routing | synth-8, final-1 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.7% final | final-1 |
+| SLVT share | at most 35% of cells | 16.4% | final-1 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 338.5 ps insertion in func and 399.3 ps in shift at SS, skew 158.0 ps with the macro pins (37.4 ps among registers); link 262.6/314.8 ps and 61.9 ps; ring 169.1/237.9 ps and 4.7 ps; worst macro lead 4.6 ps at FF against 25 ps (core missed) | final-1 |
+| Hold-buffer area | under 10% of standard-cell area | 1.96% (1,735 buffers, 170.9 um2) | final-1 |
+| Static IR drop | 2.5% per rail | 3.62% on VDD and 3.31% on VSS at the transmit FIFO macros (missed) | signoff-1 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7, supply on M5 to M9; 4 M4 spacing markers left at the stacked data buffer macros | route-2 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutants |
-| Scan | 16 chains balanced within one flop | 658 to 659 flops, 2 lockup latches; shift simulation passes on the placed netlist | place-3, place-3 |
+| Scan | 16 chains balanced within one flop | 658 to 659 flops, 2 lockup latches; shift simulation passes on the routed netlist (724 bits, 1,384 cycles of 10 ns) | final-1 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
@@ -73,11 +74,11 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 15 minutes |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their repair, global route with its repair | about 4, 8 and 15 minutes |
-| `make route`, `make final` | Detailed route, fill, the final report with extraction, and the GDS | over an hour for the detailed route |
-| `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks | hours; not yet run to the end |
+| `make route`, `make final` | Detailed route, fill, the final report with extraction, and the GDS | about 140 and 7 minutes |
+| `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks | about 3 hours to the GDS, then the sign-off run (over 35 minutes) |
 | `make eco` | Hold ECO on the routed design in both modes (`flow/scripts/eco_hold.tcl`); written, not yet run to the end, and not part of `make signoff` | -- |
 | `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
-| `make grt-report`, `make placement-report`, `make layout-image` | Slack per mode and corner at global route with the congestion picture, slack after placement, and the placed layout picture | minutes each |
+| `make grt-report`, `make placement-report`, `make layout-image`, `make gds-image` | Slack per mode and corner at global route with the congestion picture, slack after placement, and the placed and final layout pictures | minutes each |
 
 `build/` holds every result and is not committed. Each flow stage is redone when the
 content of its inputs changes (`flow/scripts/stage.sh`).
