@@ -86,3 +86,18 @@ What the open items need:
   pins, is the next change.
 - routing: leave a gap between the stacked data buffer macros, or block M4
   over the end of the lower macro's topmost pin.
+
+Worst paths
+===========
+
+From the run's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``),
+in ns:
+
+====================  ====================================  =================================================  =======  ========  ======
+Check                 Startpoint                            Endpoint                                           Arrival  Required  Slack
+====================  ====================================  =================================================  =======  ========  ======
+func SS setup         ``u_clock_reset.core_rst_q``          ``u_response_combiner/merge_draining``             1.4158   1.4199    0.0041
+shift SS setup        ``por_n`` (bound 1 ns)                ``u_clock_reset.u_link_por_sync.stage1``           0.4252   0.9750    0.5498
+func FF hold          ``u_response_expander/line_data[1]``  ``u_response_expander/line_data[0][247]``          0.2026   0.1961    0.0066
+shift FF hold         ``mesh_rx_dat_flit[305]``             ``u_mesh_port/u_rx_dat/in_flit[305]``              0.2629   0.2579    0.0050
+====================  ====================================  =================================================  =======  ========  ======
