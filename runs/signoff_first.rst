@@ -33,18 +33,30 @@ crossings    OPEN       209 crossings without a [[crossing]] entry
 electrical   OPEN       64 pins over the 0.32 ns slew limit at SS, worst 0.409 ns
 ir           OPEN       3.62% drop on VDD, 3.31% on VSS, against 2.5%
 routing      OPEN       4 M4 spacing markers at the stacked data buffer macros
-rtl          --         not ended when this record was written
-clocks       --         not ended when this record was written
-sdc          --         not ended when this record was written
-constrained  --         not ended when this record was written
-exceptions   --         not ended when this record was written
-record       --         not ended, so no ``runs/signoff.csv`` yet
+clocks       PASS       16 of 17 items; the 17th was a stale open row
+sdc          PASS       23 of 23 items
+constrained  PASS       19 of 19 items
+exceptions   PASS       3 of 3 items
+goals        PASS       combiner 1,000 responses per 1,000 cycles, latency 6
+rtl          OPEN       1,816 of 9,820 registers and 357 of 2,627 macro inputs differ from the RTL
+record       written    15 figures to ``runs/signoff.csv`` (``--record``), among them 167.4 mW
 ===========  =========  ==========================================================
 
-The run's timing audit of shift mode at SS had run for more than 30
-minutes on one thread when this record was written, and the checks that
-wait for it had not ended. The early run that CI makes on the placed
-design passes sdc, constrained and exceptions.
+The run took 38.7 minutes, most of it in the timing audit of shift mode at
+SS (one thread). Its verdict line was::
+
+   SIGNOFF FAIL gorlitz_sab (not signed off): 10 passed; failed: gatesim, equiv, placement, macros, grid, antenna, power, drc, lvs, corners, parasitics, slack, clocks, record; open: rtl, structure, crossings, routing, ir, electrical
+
+Every check named under failed there failed only on its stale row in
+``signoff/pending`` ("nothing fails under the pending row: remove the
+row"), so each of them passes on the design. With those rows removed, the
+open items are rtl, structure, crossings, routing, ir and electrical.
+
+The rtl check compares the final netlist's registers with the RTL's. It
+left 707 RTL registers and 484 netlist registers without a partner (the
+lockup latches, merged or renamed flops) and found 1,816 registers whose
+next state differs, while equiv passes from the synthesized to the final
+netlist. The cause was not analysed in this session.
 
 Slack in ns, worst path of each mode and corner:
 

@@ -20,7 +20,7 @@ stand along the north and south edges. The placement is in
 The design is **not signed off**. This revision takes the full design through scan
 insertion, clock trees, global and detailed routing to a GDS (run final-1), and the
 whole `signoff run` has run on it in both modes at both corners (run signoff-1,
-`runs/signoff_first.rst`). Setup and hold are met in both modes at every corner (worst setup +4.1 ps at SS, worst hold +5.0 ps), and DRC, LVS, equivalence, gate-level simulation and power pass. Static IR drop (3.6%), five further checks and the core clock's skew remain open. Every miss stands in `signoff/pending` with its
+`runs/signoff_first.rst`). Setup and hold are met in both modes at every corner (worst setup +4.1 ps at SS, worst hold +5.0 ps), and DRC, LVS, equivalence, gate-level simulation and power pass. Static IR drop (3.6%), slew on 64 pins, the register comparison with the RTL, 19 unread inputs, the crossing entries and 4 routing markers remain open, as do the core clock's skew and shift-mode insertion. Workload power is 167.4 mW. Every miss stands in `signoff/pending` with its
 figure.
 
 ## RTL freeze
