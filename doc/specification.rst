@@ -899,7 +899,10 @@ to y = 84 um, and splits the core into three regions:
   around both zones (``runs/grt_first.rst``).
 - South (y = 0 to 52 um): the link logic. The adapter pins are along the south
   edge. The data buffer is stacked two high against the south edge in five
-  columns, 5 x 16.72 = 83.6 um wide and 2 x 21.6 = 43.2 um tall. The two FIFO
+  columns, 5 x 16.72 = 83.6 um wide and 2 x 21.6 + 0.43 = 43.6 um tall. The
+  upper macro of a column stands nine M4 tracks (0.432 um) above the lower one,
+  because abutted macros left the lower macro's top pin within M4 spacing of
+  the upper macro. The two FIFO
   groups stand beside it, one macro high: 8 x 8.36 = 66.9 um wide and 28.0 um
   tall. That is 150.5 um of macro width. Facing pairs of macros share one pin
   channel, which gives seven channels of about 6.4 um (at least 5 um) and a
@@ -912,10 +915,10 @@ because its reads feed the transmit FIFO.
 Every macro's pins are on one edge, on M4. Each macro is turned so that its
 pins face the logic that drives it, with a channel of at least 5 um on that
 side, and macros are placed flush with the core edge so that no short row is
-left without taps. The power grid uses M1 and M2 rails, M5 and M6 straps, and
-M8 and M9 straps that carry power to the top; the M9 straps are the block's
-supply pins. Each macro gets an M5 grid over its M4 supply pins. Signals stay
-on M1 to M7.
+left without taps. The power grid uses M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch, and M7, M8 and M9 straps at a 10.8 um pitch. The M9 straps are
+the block's supply pins, and M8 and M9 carry nothing else. Each macro gets an
+M5 grid over its M4 supply pins. Signals stay on M1 to M7.
 
 Static IR drop is held to the specification's 2.5% per rail, with 2 mW per
 active macro (48 mW for all 24).

@@ -32,6 +32,10 @@ export MAX_ROUTING_LAYER = M7
 # timing repair
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Repair slew to 80% of the limit. With no margin, a BUFx10 left to drive
+# 109 AO22 inputs over 25 um met the limit at global route and read 0.41 ns
+# against 0.32 ns once routed and extracted.
+export SLEW_MARGIN = 20
 
 # reports
 # Skip the stock metrics. test_mode selects the clock ahead of the port

@@ -108,13 +108,17 @@ foreach fifo [concat $receive_fifo $transmit_fifo] orientation {MY R0 MY R0 MY R
 }
 
 # The fifth data buffer column holds one macro, which faces the last FIFO's
-# back across a channel. The other four columns form two facing pairs.
+# back across a channel. The other four columns form two facing pairs, each
+# column two macros high. Abutted, the lower macro's top pin stood within the
+# M4 spacing of the upper one (four router markers), so the upper macro stands
+# nine M4 tracks higher.
+set stack_gap 0.432
 set x [expr {$x - $gap + $channel}]
 put_macro [lindex $data_buffer 8] $x $core_bottom R0
 set x [expr {$x + $line_width + $gap}]
 foreach {bottom top} [lrange $data_buffer 0 7] orientation {MY R0 MY R0} {
   put_macro $bottom $x $core_bottom $orientation
-  put_macro $top $x [expr {$core_bottom + $line_height}] $orientation
+  put_macro $top $x [expr {$core_bottom + $line_height + $stack_gap}] $orientation
   if {$orientation eq "MY"} {
     set x [expr {$x + $line_width + $channel}]
   } else {

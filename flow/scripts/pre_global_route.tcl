@@ -5,3 +5,11 @@
 # overflow of 1 after 30 iterations (GRT-0116, run grt-3), at 33% usage
 # over the core.
 set_global_routing_layer_adjustment M2-M7 0.20
+
+# Keep more of M2 and M3 free for the detailed router. In its first pass of
+# run route-2, 15,500 of 25,380 markers were on M2 and 5,800 on M3, and the
+# first two passes took an hour. These settings moved a quarter of the M2
+# demand and a tenth of the M3 demand upwards, with no overflow and 2% more
+# wire (run grt-5).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
