@@ -43,13 +43,17 @@ foreach inst [$block getInsts] {
     [expr {$sum_x / $sinks / $dbu}] [expr {$sum_y / $sinks / $dbu}]]
 }
 
-# drive each clock port's wire to its mux from a BUFx24 at the pin
+# Drive each clock port's wire to its mux from an SLVT BUFx24 at the pin.
+# The tree builder takes that buffer for one of its own and leaves the net
+# alone. Behind an LVT port buffer it put two BUFx24 levels between scan_clk
+# and the three muxes, and core insertion in shift mode was 46 ps longer
+# (runs cts-5 and cts-6).
 set core [$block getCoreArea]
 foreach port {core_clk link_clk ring_clk scan_clk} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
-  insert_buffer -net $port -buffer_cell BUFx24_ASAP7_75t_L -location [list $x $y] \
+  insert_buffer -net $port -buffer_cell BUFx24_ASAP7_75t_SL -location [list $x $y] \
     -buffer_name clock_port_${port} -net_name clock_port_${port}_net
   puts "clock plan: $port drives a BUFx24 at ([format %.1f $x], [format %.1f $y])"
 }

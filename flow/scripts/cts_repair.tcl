@@ -56,14 +56,31 @@ unset_dont_use [get_lib_cells *HB*xp67*]
 # Repair setup with 20 ps and hold with 10 ps to spare for the routed
 # parasitics. Global route took 55 to 65 ps from the combiner paths (run grt-1).
 # The flow's 20 ps would buffer most of the short scan hops as well.
+set old_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set old_cells [$inst getName] 1
+}
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# move stranded repair cells onto their loads
+source flow/scripts/move_stranded.tcl
+set new_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+puts "cts repair: [llength $new_cells] new cells, [move_stranded_cells $new_cells] moved onto their loads"
 
 # legalize and connect the new cells
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  check_placement -verbose
+  error $message
+}
 check_placement -verbose
 global_connect
 

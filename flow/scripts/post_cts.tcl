@@ -18,6 +18,20 @@
 # Hooks are sourced inside a procedure, so the state that the procedures
 # below share is global.
 set block [ord::get_db_block]
+
+# check that scan_clk reaches the three clock muxes with no tree buffer
+set port_net [[$block findBTerm scan_clk] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set scan_loads {}
+foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads [[$iterm getInst] getName]
+  }
+}
+if {[llength $scan_loads] != 3 || [llength [lsearch -all -regexp $scan_loads {u_(core|link|ring)_mux[./]u_cell$}]] != 3} {
+  error "clock plan: scan_clk port buffer drives $scan_loads, not the three clock muxes"
+}
+puts "clock plan: scan_clk drives the three clock muxes from [$port_buffer getName]"
 set ::tap_block $block
 set ::tap_dbu [$block getDbUnitsPerMicron]
 set ::tap_lead_low 30.0
