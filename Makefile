@@ -18,17 +18,18 @@ STAGE := flow/scripts/stage.sh
 RTL_FILES := $(if $(wildcard rtl/files.f),rtl/files.f $(filter-out rtl/macros/%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/files.f | grep -v '^[-+]')),$(sort $(wildcard rtl/*.sv)))
 # synthesis reads the flow SDC, which sources func.sdc and common.sdc
 SDC_FILES := flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/flow.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/config.mk
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/scripts/synth_names.tcl
 FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/layout.mk flow/outline.mk flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl \
   flow/scripts/pass_zones.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scripts/io_placement.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/scan_stitch.tcl
 PLACE_INPUTS := $(STAMP_DIR)/global_place flow/scripts/connect_supplies.tcl
 SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_shift_tb.sv
-CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl
+CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/move_stranded.tcl
 GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS := $(STAMP_DIR)/grt
-ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco_hold.tcl $(SDC_FILES)
+ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/move_stranded.tcl $(SDC_FILES)
 FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
 
 # stage hooks that flow/config.mk does not name, so that synthesis keeps its stamp
@@ -123,9 +124,9 @@ route: grt
 # design.
 eco: route
 	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb
-	@grep -h "eco hold: .*WNS" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco.log
+	@grep -h "eco: .*WNS" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco.log
 
 # fill, the final report and the GDS
 final: route

@@ -56,6 +56,10 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
+# Register arrays and state machines keep their RTL names and encodings, so
+# that sign-off pairs each flip-flop with its RTL register by name.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
+
 # floorplan, placement, clock tree and routing
 # Kept apart, so that a change there leaves the synthesis stamp alone.
 include $(FLOW_DIR)/layout.mk

@@ -1,12 +1,12 @@
-# Gorlitz-SAB hold ECO on the routed design
+# Gorlitz-SAB ECO on the routed design
 
-# Hold is repaired for both modes in one session, so that the design is
+# Slew, capacitance and hold are repaired for both modes in one session, so that the design is
 # routed again only once. The flow SDC leaves test_mode and scan_en free, so
 # scan_clk reaches every register beside the functional clocks. The held
 # functional ports get shift mode's 0 ps minimum against scan_clk on top.
 # The routed database is extracted as the final report does, hold is
 # repaired with HB buffers only, the old cells stay where they are, and only
-# the nets that the new buffers touch are routed again.
+# the nets that the new and resized cells touch are routed again.
 
 fconfigure stdout -buffering line
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -31,7 +31,7 @@ unset ::env(ECO_EXTRACT)
 # worst hold and setup slack at each corner
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
-    puts [format "eco hold: %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
+    puts [format "eco: %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
       $label $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
@@ -42,7 +42,13 @@ proc report_corners {label} {
 set ::clock_tree_built 1
 cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 read_sdc flow/constraints/flow.sdc
-set scan [at_mean_arrival scan_clk]
+# Take the reference pin that the SDC's own at_mean_arrival chose. Called
+# again once the SDC's exceptions exist, it ran for over 20 minutes.
+set chosen [array names ::clock_arrival::chosen scan_clk,*]
+if {[llength $chosen] != 1} {
+  error "eco: [llength $chosen] scan_clk reference pins chosen by the SDC, 1 expected"
+}
+set scan [list -clock scan_clk -reference_pin $::clock_arrival::chosen([lindex $chosen 0])]
 set held {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}
 set_input_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == input" $held]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == output" $held]
@@ -60,15 +66,17 @@ report_corners before
 # note the cells and their places before the repair
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [$inst getLocation]
+  dict set old_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold with the HB delay cells, 5 ps to spare. The platform bars
-# them with all other *xp* cells. The router follows the changes from here.
+# Repair slew and capacitance with the flow's margins, then hold with the HB
+# delay cells, 5 ps to spare. The platform bars the HB cells with all other
+# *xp* cells. The router follows the changes from here.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -86,36 +94,11 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-puts "eco hold: added [llength $new_cells] cells"
+puts "eco: added [llength $new_cells] cells"
 
-# Move a buffer that the repair put on a port pin, outside the rows or over
-# a macro, to the cell that it drives. Under the north pins the macros are
-# taller than the legalizer's reach.
-set core [$block getCoreArea]
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend blocked [$inst getBBox]
-  }
-}
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set outside [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
-  foreach box $blocked {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      set outside 1
-    }
-  }
-  if {!$outside} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-      $inst setLocation {*}[[$iterm getInst] getLocation]
-      break
-    }
-  }
-}
+# move stranded repair cells onto their loads
+source flow/scripts/move_stranded.tcl
+puts "eco: [move_stranded_cells $new_cells] new cells moved onto their loads"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -124,21 +107,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {!$legal} {
-  puts "eco hold: legalizes again with the old cells free"
+  puts "eco: legalizes again with the old cells free"
   detailed_placement
 }
 check_placement -verbose
 global_connect
 
-# Route the nets of the new and moved cells again. The net that a buffer
+# Route the nets of the new, moved and resized cells again. The net that a buffer
 # splits keeps wires to a pin it no longer has, so its wires go too.
 set moved {}
 foreach inst $locked {
-  if {[$inst getLocation] ne [dict get $old_cells [$inst getName]]} {
+  if {[list [$inst getLocation] [[$inst getMaster] getName]] ne [dict get $old_cells [$inst getName]]} {
     lappend moved $inst
   }
 }
-puts "eco hold: moved [llength $moved] old cells"
+puts "eco: moved or resized [llength $moved] old cells"
 set touched 0
 foreach inst [concat $new_cells $moved] {
   foreach iterm [$inst getITerms] {
@@ -153,7 +136,7 @@ foreach inst [concat $new_cells $moved] {
     }
   }
 }
-puts "eco hold: cleared the wires of $touched nets"
+puts "eco: cleared the wires of $touched nets"
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
@@ -161,7 +144,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(ECO_OUTPUT)
-puts "eco hold: wrote [file tail $::env(ECO_OUTPUT)]"
+puts "eco: wrote [file tail $::env(ECO_OUTPUT)]"
 
 # report each corner on the routed result
 define_process_corner -ext_model_index 0 X
