@@ -366,7 +366,8 @@ def chain_step(net, seen, index, depth=0):
 
 
 def chain_reaches(net, port, visited, depth):
-    """Whether a net reaches the port through repair's wire buffers."""
+    """Whether a net reaches the port through repair's wire buffers and the
+    scan_en gate at the port."""
     if net.getName() in visited or depth > BUFFER_HOPS:
         return False
     visited.add(net.getName())
@@ -374,7 +375,8 @@ def chain_reaches(net, port, visited, depth):
         return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith(("BUF", "HB")) and iterm.isInputSignal():
+        gate = inst.getName().startswith("scan_gate_") and iterm.getMTerm().getName() == "A"
+        if (gate or inst.getMaster().getName().startswith(("BUF", "HB"))) and iterm.isInputSignal():
             output = inst.findITerm("Y")
             if output is not None and output.getNet() is not None and chain_reaches(output.getNet(), port, visited, depth + 1):
                 return True

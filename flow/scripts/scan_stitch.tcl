@@ -326,8 +326,10 @@ foreach scan_out_term $scan_out_terms {
 # legalizes it.
 regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $flops 0] getMaster] getName] -> vt
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
+set output_master [$db findMaster AND2x2_ASAP7_75t_$vt]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set scan_in_nets {}
-set scan_out_buffers {}
+set scan_out_gates {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in_term [lindex $scan_in_terms $chain]
   set port_net [$scan_in_term getNet]
@@ -342,13 +344,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm Y] connect $buffered_net
   lappend scan_in_nets $buffered_net
 
+  # Gate each scan output with scan_en, so that it stays low in func mode as
+  # the RTL's tie does. Otherwise the flop that ends a chain, in whatever
+  # domain, reaches a port that the constraints time against core_clk, and
+  # sign-off counts it as a crossing.
   set scan_out_term [lindex $scan_out_terms $chain]
   set port_net [odb::dbNet_create $block [$scan_out_term getName]]
   $scan_out_term connect $port_net
   set buffer [odb::dbInst_create $block $buffer_master scan_output_$chain]
   scan_place_at_pin $buffer $scan_out_term $core
   [$buffer findITerm Y] connect $port_net
-  lappend scan_out_buffers $buffer
+  set gate [odb::dbInst_create $block $output_master scan_gate_$chain]
+  scan_place_at_pin $gate $scan_out_term $core
+  set gated_net [odb::dbNet_create $block scan_gate_${chain}_y]
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$gate findITerm B] connect $scan_en_net
+  lappend scan_out_gates $gate
 }
 
 # Stitch each chain. Where it passes from one clock tree to the next, a
@@ -399,7 +411,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source_net [[$inst findITerm QN] getNet]
     set previous $member
   }
-  [[lindex $scan_out_buffers $chain] findITerm A] connect $source_net
+  [[lindex $scan_out_gates $chain] findITerm A] connect $source_net
   incr latches_added $latches
   set first [[lindex $members 0 0] getName]
   set last [[lindex $members end 0] getName]
@@ -408,7 +420,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # hold each clock gate open in shift
-set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach inst $clock_gates {
   set test_enable [$inst findITerm SE]
   $test_enable disconnect
