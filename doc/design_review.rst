@@ -121,8 +121,11 @@ First review
      - medium
      - The data buffer is stacked two high in five columns, the FIFO groups
        stand beside it, and facing pairs share a pin channel (about 195 um).
-     - floorplan check script ``flow/scripts/check_floorplan.py`` and the
-       first placement run
+       The two macros of a column stand 0.432 um apart, because abutted they
+       left four M4 spacing markers after detailed routing (run route-2).
+     - floorplan check script ``flow/scripts/check_floorplan.py``, the
+       first placement run, and the detailed routes (``runs/route_first.rst``,
+       ``runs/route_third.rst``)
    * - R11
      - A blockage over the whole band pushes about 6,500 um² of
        cells into the north and south regions, which reach 65 to 75% after

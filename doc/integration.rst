@@ -118,8 +118,9 @@ balanced to within one flop, shifted by ``scan_clk`` with ``scan_en`` at 1 and
 trees at lockup latches, so you may shift all 16 chains together from one
 ``scan_clk``. Every scan cell is an ``SDFH`` cell with an inverting output, so
 a chain inverts its data once per cell. Chain order, and with it each chain's
-length and polarity, follows from the final netlist. Shift runs at up to
-100 MHz. The constraints cover the functional and shift modes only, and no
+length and polarity, follows from the final netlist. Each ``scan_out`` is the
+last cell's output ANDed with ``scan_en``, so it reads 0 outside shift. Shift
+runs at up to 100 MHz. The constraints cover the functional and shift modes only, and no
 capture mode is handed off.
 
 Hand-off views

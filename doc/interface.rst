@@ -73,7 +73,8 @@ Port                       Dir  Width  Clock      Meaning
 =========================  ===  =====  =========  ===============================================
 
 Scan chains are inserted in the flow, so ``scan_in`` and ``scan_out`` are
-connected only in the netlist.
+connected only in the netlist. Each ``scan_out`` is gated with ``scan_en``, so
+it stays low whenever ``scan_en`` is 0, as in the RTL.
 
 CHI mesh port
 =============
