@@ -30,6 +30,13 @@ read_sdc $::env(FLOW_SDC_FILE)
 # these paths out rather than bury the reset tree in buffers.
 set_false_path -setup -from [get_ports test_mode]
 
+# scan_en reaches each scan output through the gate that holds the port low
+# outside shift. The flow SDC leaves scan_en free, and that path then has
+# 5,000 ps of input and 5,000 ps of output budget in one 10,000 ps scan_clk
+# cycle, and failed by 360 to 420 ps (run cts-9). Both sign-off modes hold
+# scan_en constant, so the path never switches there, and repair leaves it.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # Repair hold at the held functional ports as shift mode times them too:
 # from 0 ps against the mean scan_clk arrival over all three trees. The flow
 # SDC gives them 30 to 5,000 ps against their own clocks, and global route

@@ -57,6 +57,13 @@ set_output_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == out
 # its start and fails, as in cts_repair.tcl. Both sign-off modes hold
 # test_mode constant, and this stage repairs hold only.
 set_false_path -setup -from [get_ports test_mode]
+
+# scan_en reaches each scan output through the gate that holds the port low
+# outside shift. The flow SDC leaves scan_en free, and that path then has
+# 5,000 ps of input and 5,000 ps of output budget in one 10,000 ps scan_clk
+# cycle, and failed by 360 to 420 ps (run cts-9). Both sign-off modes hold
+# scan_en constant, so the path never switches there, and repair leaves it.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
