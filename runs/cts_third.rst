@@ -67,5 +67,58 @@ buffers, and detailed placement passed::
 
 Both failures came from the placement, not from the scan clock, since the
 repair found the same 1,541 to 1,543 hold endpoints with either port buffer.
-The SLVT port buffers were therefore taken back in, and the route runs from
-run cts-8, which has both changes.
+The SLVT port buffers were therefore taken back in. Run cts-8 has both
+changes and passed (setup +26.3 ps, hold +2.6 ps at FF, 2,257 hold buffers).
+
+Tree of the final synthesis
+===========================
+
+Its global route was stopped when synthesis changed to keep the RTL's
+register names (run synth-names), and the scan outputs were gated with
+scan_en. The tree of that placement (place-5, run cts-9) then failed setup
+in the flow SDC by 419 ps at SS and 361 ps at FF, on the 16 paths from
+scan_en through the new gates to scan_out, which take 5,000 ps of input and
+5,000 ps of output budget in one 10,000 ps scan_clk cycle. Both sign-off
+modes hold scan_en constant, so ``cts_repair.tcl`` and ``eco.tcl`` now cut
+that path for repair only. Run cts-10 repaired as follows::
+
+   cts repair: before slow  setup WNS      7.6 TNS        0.0 hold WNS   -150.5 ps
+   cts repair: before fast  setup WNS    400.5 TNS        0.0 hold WNS   -122.7 ps
+   [INFO RSZ-0046] Found 1605 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1679 hold buffers.
+   cts repair: 1679 new cells, 412 moved onto their loads
+   cts repair: after  slow  setup WNS     20.9 TNS        0.0 hold WNS     21.8 ps
+   cts repair: after  fast  setup WNS    314.6 TNS        0.0 hold WNS      7.3 ps
+
+``make hold-buffers`` counts 1,679 buffers, 171.4 um2 or 1.96% of the
+standard-cell area, within the plan's 260 um2::
+
+   macro inputs          0       0.0   0.00%
+   FIFO macro pins       0       0.0   0.00%
+   scan shift          367      37.5   0.43%
+   mesh inputs         457      46.6   0.53%
+   band hops           619      63.2   0.72%
+   other               236      24.1   0.28%
+
+As in run cts-4, the band hops (none planned) and the mesh inputs (46.6 um2
+against 40) need more than the plan's table, because shift mode times those
+inputs from 0 ps against scan_clk.
+
+``make clock-tree`` on cts-10 (placement parasitics, the platform's wire
+model) against run cts-4, the tree behind the routed run final-1:
+
+=====  ======  ======  ====================  ====================
+Mode   Domain  Corner  cts-4 registers       cts-10 registers
+=====  ======  ======  ====================  ====================
+func   core    slow    338.0 to 381.5 ps     346.3 to 387.1 ps
+shift  core    slow    408.2 to 451.8 ps     372.8 to 413.6 ps
+func   link    slow    255.4 to 270.4 ps     247.0 to 262.1 ps
+shift  link    slow    328.7 to 343.8 ps     268.1 to 283.2 ps
+shift  ring    slow    256.5 to 261.6 ps     175.8 to 180.6 ps
+=====  ======  ======  ====================  ====================
+
+Shift mode now costs the core 27 ps over func mode instead of 70 ps. The
+core's macro clock pins still arrive from 211.8 ps at SS, so the core skew
+with the macros is 175.3 ps, and the worst macro lead is -2.2 ps at FF
+(``u_data_buffer.g_data[4]`` against ``merge_busy``). The macro taps are
+unchanged from run cts-2. Run route-3 starts from cts-10.

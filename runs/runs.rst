@@ -219,3 +219,123 @@ not reached or the figure was not measured.
      - 4 (routing check)
      - 8,705
      - ``signoff_first.rst``
+   * - ir-exp
+     - upper straps at 10.8 um instead of 21.6 um, rebuilt on final-1 and analysed as sign-off does
+     - static IR drop only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``power_grid.rst``
+   * - grt-5
+     - 45% of M2 and 35% of M3 kept from the global router, on cts-4 with the new grid
+     - global route
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
+   * - place-4
+     - macro stack gap, upper straps at 10.8 um, slew margin 20%
+     - detailed placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-5
+     - SLVT clock port buffers, so scan_clk reaches the muxes unbuffered
+     - clock tree (hold repair failed in detailed placement, DPL-0036)
+     - -49.0 (before repair)
+     - -784.1
+     - -170.4 (before repair)
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-6
+     - LVT clock port buffers again
+     - clock tree (DPL-0036 as in cts-5)
+     - -49.1 (before repair)
+     - -787.7
+     - -138.2 (before repair)
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-7
+     - stranded hold buffers moved onto their loads
+     - clock tree, repaired
+     - +26.1 (placement parasitics, flow SDC)
+     - 0
+     - +2.0 (FF)
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-8
+     - cts-7 with the SLVT clock port buffers
+     - clock tree, repaired (global route stopped for run synth-names)
+     - +26.3 (placement parasitics, flow SDC)
+     - 0
+     - +2.6 (FF)
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - eco-1
+     - routed-design ECO on route-2: slew and hold repair, incremental route
+     - detailed route stopped in its second pass (548 markers after the first)
+     - +4.1 (before)
+     - 0
+     - +6.0 (FF, before)
+     - --
+     - 548 (router, first pass)
+     - --
+     - ``eco_first.rst``
+   * - synth-names
+     - register arrays mapped and state machines kept before synthesis widens or recodes them
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,359 (15,454 with macros)
+     - commit message
+   * - place-5
+     - synth-names with the scan outputs gated by scan_en
+     - detailed placement, scan shift simulation passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-9
+     - tree of place-5
+     - clock tree (setup missed on scan_en to scan_out in the flow SDC)
+     - -391.0
+     - -6,205.9
+     - +7.3 (FF)
+     - --
+     - --
+     - --
+     - ``cts_third.rst``
+   * - cts-10
+     - scan_en to scan_out cut for flow repair
+     - clock tree, repaired
+     - +20.9 (placement parasitics, flow SDC)
+     - 0
+     - +7.3 (FF)
+     - --
+     - --
+     - 8,726 (cells and taps)
+     - ``cts_third.rst``

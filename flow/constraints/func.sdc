@@ -37,12 +37,11 @@ set link [at_mean_arrival link_clk]
 set ring [at_mean_arrival ring_clk]
 
 # scan chain outputs, west
-# scan_out carries chain data only in shift. In this mode it follows the last
-# flop of its chain and nothing outside the block samples it, so it gets a
-# nominal output delay and its paths are false.
+# scan_out carries chain data only in shift. In this mode scan_en holds it
+# low through the gate ahead of each port, so no path reaches it, and it
+# gets a nominal output delay.
 if {![info exists scan_free]} {
   set_output_delay {*}$core 0 [get_ports scan_out*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # mesh port, north
