@@ -76,7 +76,7 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their repair, global route with its repair | about 4, 8 and 15 minutes |
 | `make route`, `make final` | Detailed route, fill, the final report with extraction, and the GDS | about 140 and 7 minutes |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks | about 3 hours to the GDS, then the sign-off run (over 35 minutes) |
-| `make eco` | Hold ECO on the routed design in both modes (`flow/scripts/eco_hold.tcl`); written, not yet run to the end, and not part of `make signoff` | -- |
+| `make eco` | ECO on the routed design: slew, capacitance and hold repair in both modes, then an incremental route (`flow/scripts/eco.tcl`). Not part of `make signoff`: its one trial (run eco-1, `runs/eco_first.rst`) repaired 25 slew misses but its detailed route went over the whole design and was stopped | over 40 minutes |
 | `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
 | `make grt-report`, `make placement-report`, `make layout-image`, `make gds-image` | Slack per mode and corner at global route with the congestion picture, slack after placement, and the placed and final layout pictures | minutes each |
 
