@@ -27,7 +27,8 @@ PLACE_INPUTS := $(STAMP_DIR)/global_place flow/scripts/connect_supplies.tcl
 SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_shift_tb.sv
 CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/move_stranded.tcl
-GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl
+GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
+  flow/scripts/move_stranded.tcl
 ROUTE_INPUTS := $(STAMP_DIR)/grt
 ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/move_stranded.tcl $(SDC_FILES)
 FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
@@ -95,11 +96,13 @@ cts: scan
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair'
 	@grep "cts repair: after" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/4_2_cts_repair.log
 
-# Global route and its repair keep the hold margin of cts_repair.tcl, with
-# the layer adjustment of pre_global_route.tcl.
+# Global route, with the layer adjustment of pre_global_route.tcl, and its
+# repair in post_global_route.tcl with the hold margin of cts_repair.tcl.
 grt: cts
 	$(STAGE) grt $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/pre_global_route.tcl
+	  $(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1 \
+	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/pre_global_route.tcl \
+	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_global_route.tcl
 	@grep -E "GRT-0096|GRT-0101|overflow" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_1_grt.log | tail -4
 
 # timing of each mode at both corners after global route, and the
