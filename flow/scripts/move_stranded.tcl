@@ -1,9 +1,10 @@
 # Gorlitz-SAB stranded repair cells
 
 # Move each new cell that repair left on a port pin, outside the core or over
-# a macro, onto the cell that it drives. Under the north pins the macros are
-# taller than the legalizer's reach, and detailed placement failed on such
-# hold buffers (DPL-0036, run cts-5).
+# a macro, onto a standard cell that it drives, or else onto the cell that
+# drives it. Under the north pins the macros are taller than the legalizer's
+# reach, and detailed placement failed on such hold buffers (DPL-0036, run
+# cts-5) and on a long-wire buffer into a far tracker macro (run grt-8).
 proc move_stranded_cells {new_cells} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -23,15 +24,30 @@ proc move_stranded_cells {new_cells} {
       }
     }
     set output [$inst findITerm Y]
+    set input [$inst findITerm A]
     if {!$outside || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
+    set target ""
     foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-        $inst setLocation {*}[[$iterm getInst] getLocation]
-        incr count
+      set other [$iterm getInst]
+      if {[$iterm isInputSignal] && $other ne $inst && ![[$other getMaster] isBlock]} {
+        set target $other
         break
       }
+    }
+    if {$target eq "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      foreach iterm [[$input getNet] getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isOutputSignal] && $other ne $inst && ![[$other getMaster] isBlock]} {
+          set target $other
+          break
+        }
+      }
+    }
+    if {$target ne ""} {
+      $inst setLocation {*}[$target getLocation]
+      incr count
     }
   }
   return $count
