@@ -32,3 +32,28 @@ M7 stays below 12% usage with the denser supply straps.
 On the placement of run place-4 the same settings needed 14 of the 30 extra
 iterations to clear the overflow, and ended at 0 with 839,675 um of wire and
 41% usage on M2.
+
+Repair after global route
+=========================
+
+On the placement of the final synthesis (run cts-10) the stock step's
+repair failed three times in its detailed placement::
+
+   [INFO RSZ-0034] Found 47 slew violations.
+   [INFO RSZ-0038] Inserted 61 buffers in 47 nets.
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  u_snoop_fanout/u_far_tracker/g_macro\[0\].u_macro/wire16865
+   [ERROR DPL-0036] Detailed placement failed.
+
+The buffer is a long-wire buffer on a net into a far tracker macro pin, and
+``repair_design`` placed it over the 42 um tall macro, out of the
+legalizer's reach. Without the slew margin (grt-7) the same buffer came back
+(``wire16842``). The stock step offers no hook between its repair and its
+legalization, so the repair moved to ``flow/scripts/post_global_route.tcl``
+with ``SKIP_INCREMENTAL_REPAIR`` set. That script repeats the stock
+sequence (``repair_design``, incremental global route around detailed
+placement, ``repair_timing``, the same again) and calls
+``move_stranded_cells`` ahead of each legalization. In grt-8 it still
+failed, because the buffer's only load was the macro, onto whose origin it
+was moved. A stranded cell now goes to a standard cell that it drives, or
+else to the cell that drives it.

@@ -339,3 +339,33 @@ not reached or the figure was not measured.
      - --
      - 8,726 (cells and taps)
      - ``cts_third.rst``
+   * - grt-6
+     - global route of cts-10 with the stock step's repair and the 20% slew margin
+     - global route (repair's detailed placement failed, DPL-0036)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
+   * - grt-7
+     - grt-6 with no slew margin at global route
+     - global route (DPL-0036 on the same far tracker wire buffer)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
+   * - grt-8
+     - repair in post_global_route.tcl, stranded cells moved onto their loads
+     - global route (DPL-0036: the buffer's only load was the macro)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
