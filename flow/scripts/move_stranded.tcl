@@ -1,26 +1,25 @@
 # Gorlitz-SAB stranded repair cells
 
-# Move each new cell that repair left on a port pin, outside the core or over
-# a macro, onto a standard cell that it drives, or else onto the cell that
-# drives it. Under the north pins the macros are taller than the legalizer's
-# reach, and detailed placement failed on such hold buffers (DPL-0036, run
-# cts-5) and on a long-wire buffer into a far tracker macro (run grt-8).
+# Move each new cell that repair left outside the rows (on a port pin, over a
+# macro or in a pin channel) onto a standard cell that it drives, or else onto
+# the cell that drives it. The north macros are taller than the legalizer's
+# reach, and detailed placement failed on hold buffers under the north pins
+# (DPL-0036, run cts-5) and on a long-wire buffer in a far tracker channel
+# (runs grt-6 to grt-9).
 proc move_stranded_cells {new_cells} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set blocked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend blocked [$inst getBBox]
-    }
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [$row getBBox]
   }
   set count 0
   foreach inst $new_cells {
     lassign [$inst getLocation] x y
-    set outside [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
-    foreach box $blocked {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set outside 1
+    set outside 1
+    foreach box $rows {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set outside 0
+        break
       }
     }
     set output [$inst findITerm Y]
