@@ -17,6 +17,29 @@ proc grt_new_cells {old_cells} {
   return $cells
 }
 
+# Legalize, and where that fails, move every new cell onto the cell that
+# drives it and legalize again.
+proc grt_legalize {new_cells} {
+  if {![catch {detailed_placement} message]} {
+    return
+  }
+  puts "grt repair: $message, new cells moved onto their drivers"
+  foreach inst $new_cells {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$input getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock]} {
+        $inst setLocation {*}[$driver getLocation]
+        break
+      }
+    }
+  }
+  detailed_placement
+}
+
 proc grt_cell_names {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,7 +56,7 @@ repair_design_helper
 set new_cells [grt_new_cells $old_cells]
 puts "grt repair: design [llength $new_cells] new cells, [move_stranded_cells $new_cells] moved onto their loads"
 global_route -start_incremental
-detailed_placement
+grt_legalize $new_cells
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # repair setup and hold
@@ -43,7 +66,7 @@ repair_timing_helper
 set new_cells [grt_new_cells $old_cells]
 puts "grt repair: timing [llength $new_cells] new cells, [move_stranded_cells $new_cells] moved onto their loads"
 global_route -start_incremental
-detailed_placement
+grt_legalize $new_cells
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
