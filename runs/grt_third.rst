@@ -53,7 +53,43 @@ legalization, so the repair moved to ``flow/scripts/post_global_route.tcl``
 with ``SKIP_INCREMENTAL_REPAIR`` set. That script repeats the stock
 sequence (``repair_design``, incremental global route around detailed
 placement, ``repair_timing``, the same again) and calls
-``move_stranded_cells`` ahead of each legalization. In grt-8 it still
-failed, because the buffer's only load was the macro, onto whose origin it
-was moved. A stranded cell now goes to a standard cell that it drives, or
-else to the cell that drives it.
+``move_stranded_cells`` ahead of each legalization.
+
+It still failed twice on the same buffer. In grt-8 the procedure moved
+cells that stood outside the core or over a macro. Taking the buffer's only
+load to be the macro, grt-9 moved such cells onto a standard cell instead,
+but both runs moved the same 6 of the 61 new cells, so the buffer had not
+been taken for stranded at all, and that reading was wrong. It stood in the
+pin channel between the two far tracker macros, which is neither over a
+macro nor outside the core, and has no row for the 42 um of the macros'
+height. In grt-10 a cell counts as stranded when its origin lies in no row,
+and 7 cells were moved::
+
+   grt repair: design 61 new cells, 7 moved onto their loads
+   Total Placement Failures:          0
+   [INFO RSZ-0046] Found 289 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 289 hold buffers.
+   grt repair: timing 289 new cells, 1 moved onto their loads
+   worst slack max 2.8
+   worst slack min 10.0
+
+These slacks are the flow SDC's, with both corners in one session. The
+project's report of each mode at each corner alone (``make grt-report``,
+global route parasitics) reads:
+
+=====  ======  =========  ========
+Mode   Corner  Setup WNS  Hold WNS
+=====  ======  =========  ========
+func   SS      +159.8 ps  +20.8 ps
+func   FF      +338.3 ps  -12.7 ps
+shift  SS      +683.5 ps  -14.8 ps
+shift  FF      +815.3 ps  -15.2 ps
+=====  ======  =========  ========
+
+The func hold misses are at the data inputs of the data buffer macro
+``g_data[6]`` (``wd_in[42]`` and nearby bits), whose clock tap arrives late
+(its lead was -2.2 ps at FF in run cts-10). The shift misses are scan hops
+such as ``u_mesh_port/u_rx_dat/buffer[3][96]/SI``. In run grt-4 the same
+report read -23.5 ps in shift at SS, and the routed design of that run met
+hold at sign-off with +5.0 ps; whether these misses remain is for the
+routed run to show.

@@ -361,10 +361,30 @@ not reached or the figure was not measured.
      - ``grt_third.rst``
    * - grt-8
      - repair in post_global_route.tcl, stranded cells moved onto their loads
-     - global route (DPL-0036: the buffer's only load was the macro)
+     - global route (DPL-0036 on the same buffer, which stood in a pin channel)
      - --
      - --
      - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
+   * - grt-9
+     - stranded cells moved onto a standard cell, never onto a macro
+     - global route (DPL-0036 on the same buffer)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``grt_third.rst``
+   * - grt-10
+     - a cell outside every row counts as stranded
+     - global route, repaired
+     - +2.8 (flow SDC); +159.8 func SS
+     - 0
+     - +10.0 (flow SDC); -15.2 (shift, FF, make grt-report)
      - 0
      - --
      - --
