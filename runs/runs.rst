@@ -389,3 +389,23 @@ not reached or the figure was not measured.
      - --
      - --
      - ``grt_third.rst``
+   * - route-3
+     - detailed route of grt-10
+     - detailed route, 0 markers after 7 passes (72 minutes)
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - --
+     - ``route_third.rst``
+   * - final-2
+     - fill, extraction and GDS of route-3
+     - GDS
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - --
+     - ``route_third.rst``
