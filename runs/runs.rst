@@ -409,3 +409,13 @@ not reached or the figure was not measured.
      - 0 (router)
      - --
      - ``route_third.rst``
+   * - signoff-2
+     - whole sign-off run on final-2, both modes, SS, TT and FF
+     - sign-off (not passed: one shift hold miss of 1.2 ps)
+     - +3.4
+     - 0
+     - -1.2 (shift, FF); +3.5 in func
+     - --
+     - 0 (routing check)
+     - 8,758
+     - ``signoff_second.rst``

@@ -26,7 +26,8 @@ routing now pass. Setup is met in both modes at every corner (worst +3.4 ps, fun
 SS). Hold is met in func mode (worst +3.5 ps at FF) and missed in shift mode at FF
 by 1.2 ps at one scan input (`scan_in[6]` into the mesh receive buffer). The core
 clock's skew with the macro pins (163.0 ps) and its shift-mode insertion (370.9 ps)
-also miss. Both stand in `signoff/pending` with their figures.
+also miss. Both stand in `signoff/pending` with their figures. Workload power is
+167.7 mW.
 
 ## RTL freeze
 
@@ -61,8 +62,8 @@ measured yet.
 | Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker, supply on M5 to M9 | route-3, signoff-2 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-2 |
 | Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-2 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
