@@ -419,3 +419,13 @@ not reached or the figure was not measured.
      - 0 (routing check)
      - 8,758
      - ``signoff_second.rst``
+   * - signoff-3
+     - signoff-2 repeated with the open list brought up to date
+     - sign-off (SIGNOFF OPEN: slack)
+     - +3.4
+     - 0
+     - -1.2 (shift, FF)
+     - --
+     - 0 (routing check)
+     - 8,758
+     - ``signoff_second.rst``

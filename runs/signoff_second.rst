@@ -82,3 +82,17 @@ at global route, with both corners in one session and a 10 ps margin,
 reported hold met. The routed-design ECO (``make eco``) would add the
 buffer, but its detailed route is not yet fit for the chain to the GDS
 (``runs/eco_first.rst``).
+
+Verification run
+================
+
+Run signoff-3 repeated the whole run on the same database after the
+pending rows were brought up to date, without ``--record`` and into a
+folder of its own (``--out build/signoff/gorlitz_sab_3``). It took 36
+minutes on 8 cores, and its verdict line was::
+
+   SIGNOFF OPEN gorlitz_sab (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its recorded-figures check compared its figures with ``runs/signoff.csv``
+and passed (17 of 17). The one open item is the 1.2 ps shift hold miss at
+``scan_in[6]``.

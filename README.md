@@ -20,7 +20,9 @@ grt-10 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 The design is **not signed off**. This revision routes the full design to a GDS
 with no router marker (runs route-3 and final-2, `runs/route_third.rst`) and runs
 the whole `signoff run` on it in both modes at SS, TT and FF (run signoff-2,
-`runs/signoff_second.rst`). Against the first sign-off run, static IR drop,
+`runs/signoff_second.rst`); with the open list brought up to date, its repeat
+(run signoff-3) ends SIGNOFF OPEN with slack as the only open check. Against the
+first sign-off run, static IR drop,
 slew, the register comparison with the RTL, the unread inputs, the crossings and
 routing now pass. Setup is met in both modes at every corner (worst +3.4 ps, func,
 SS). Hold is met in func mode (worst +3.5 ps at FF) and missed in shift mode at FF
@@ -76,7 +78,7 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | about 22 minutes unloaded (27 under load) |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | about 22 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 15 minutes |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their repair, global route with its repair | about 4, 12 and 20 minutes |
