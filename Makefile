@@ -28,7 +28,8 @@ SCAN_INPUTS := $(STAMP_DIR)/place tests/scan/run_scan_shift.py tests/scan/scan_s
 CTS_INPUTS := $(STAMP_DIR)/scan flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/move_stranded.tcl
 GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
-  flow/scripts/move_stranded.tcl
+  flow/scripts/move_stranded.tcl flow/scripts/grt_hold.tcl flow/constraints/common.sdc flow/constraints/func.sdc \
+  flow/constraints/shift.sdc
 ROUTE_INPUTS := $(STAMP_DIR)/grt
 ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/move_stranded.tcl $(SDC_FILES)
 FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
@@ -98,12 +99,16 @@ cts: scan
 
 # Global route, with the layer adjustment of pre_global_route.tcl, and its
 # repair in post_global_route.tcl with the hold margin of cts_repair.tcl.
+# Then repair hold in each sign-off mode (grt_hold.tcl), which rewrites
+# 5_1_grt.odb.
 grt: cts
 	$(STAGE) grt $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1 \
+	  sh -c '$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1 \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/pre_global_route.tcl \
-	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_global_route.tcl
+	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_global_route.tcl && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold'
 	@grep -E "GRT-0096|GRT-0101|overflow" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_1_grt.log | tail -4
+	@grep -E "grt hold: .*(before|after|result)" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_1_grt_hold.log
 
 # timing of each mode at both corners after global route, and the
 # congestion picture build/gorlitz_sab_grt_congestion.png

@@ -2,7 +2,7 @@
 
 # Each mode runs in a session of its own, started by make grt-report. The
 # session reads the mode's SDC with the tree built, before any parasitics,
-# and takes the parasitics from the global route guides of 5_1_grt.odb.
+# and takes the parasitics from the global routes of 5_1_grt.odb.
 
 fconfigure stdout -buffering line
 set mode $::env(REPORT_MODE)
@@ -16,8 +16,9 @@ cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 read_sdc flow/constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# estimate parasitics from the stage's route guides
-read_guides $::env(RESULTS_DIR)/route.guide
+# Estimate parasitics from the routes stored in the database. The stage's
+# route.guide is written ahead of the repair after global route and misses
+# the nets of its buffers.
 estimate_parasitics -global_routing
 
 # slack at each corner
