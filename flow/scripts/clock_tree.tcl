@@ -58,6 +58,26 @@ foreach port {core_clk link_clk ring_clk scan_clk} {
   puts "clock plan: $port drives a BUFx24 at ([format %.1f $x], [format %.1f $y])"
 }
 
+# Give the core mux a scan_clk buffer of its own at the pin. Sharing the
+# port buffer with the link and ring muxes, the core mux took scan_clk 21 ps
+# after core_clk at the slow corner (run final-2).
+set scan_net [[$block findBTerm scan_clk] getNet]
+set shared [[lindex [$scan_net getITerms] 0] getInst]
+set core_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_port_scan_clk_core]
+$core_buffer setLocation {*}[$shared getLocation]
+$core_buffer setPlacementStatus PLACED
+[$core_buffer findITerm A] connect $scan_net
+set core_net [odb::dbNet_create $block clock_port_scan_clk_core_net]
+$core_net setSigType CLOCK
+[$core_buffer findITerm Y] connect $core_net
+foreach iterm [[[$shared findITerm Y] getNet] getITerms] {
+  if {[regexp {u_core_mux[./]u_cell$} [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $core_net
+    puts "clock plan: scan_clk drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$core_buffer getName]"
+  }
+}
+
 # Take the macro clock pins off the trees. The builder would put all macros
 # of a clock on one macro tree of its own, which came out 100 ps late against
 # the flops that drive them. post_cts.tcl hangs each pin on an early tap of

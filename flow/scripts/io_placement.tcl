@@ -26,6 +26,12 @@ set_io_pin_constraint -pin_names {pass_out_data*} -region right:$zone_bottom-$zo
 set west_bottom [expr {$core_bottom + 30.0}]
 set west_top [expr {$core_bottom + 45.0}]
 set_io_pin_constraint \
-  -pin_names {ring_clk scan_clk por_n core_rst_n link_rst_n ring_rst_n
+  -pin_names {ring_clk por_n core_rst_n link_rst_n ring_rst_n
     test_mode scan_en scan_in* scan_out* ring_in_* ring_out_*} \
   -region left:$west_bottom-$west_top
+
+# Put scan_clk level with the core clock mux, which stands at the centre of
+# the core registers (y = 86 um). From the test band at y = 46 um its wire to
+# the mux took 32 ps at the slow corner in shift mode against 12 ps for
+# core_clk, and core insertion was 370.9 ps in shift mode (run final-2).
+set_io_pin_constraint -pin_names scan_clk -region left:[expr {$core_bottom + 82.0}]-[expr {$core_bottom + 86.0}]

@@ -1,17 +1,13 @@
 # Gorlitz-SAB macro clock taps
 
-# Each macro clock pin that clock_tree.tcl took off the trees gets its own
-# BUFx12, fed from the net of a buffer input of its domain's tree. The point
-# is chosen so that the macro is 30 to 45 ps ahead of the flops that drive it
-# at the fast corner, which keeps hold at the macro inputs to about one
-# buffer, and the latest such point keeps the slow corner within the 80 ps
-# skew. The tap buffer stands in the first row at the mouth of the macro's
-# pin channel, since the channels between facing macros have no rows, and a
-# second BUFx12 beside the tree point drives the wire to it. Placed at the
-# tree point alone, the tap buffer drove up to 80 um of wire into the 25 fF
-# pin and arrived 54 to 108 ps after the point. Fed straight from the tree
-# net, the wire to the mouth loaded the upper tree levels and made every
-# core register 80 to 100 ps later.
+# Each macro clock pin that clock_tree.tcl took off the trees gets a chain
+# of its own. The tap buffer stands in the first row at the mouth of the
+# macro's pin channel, since the channels between facing macros have no
+# rows. Placed at a tree point alone, it drove up to 80 um of wire into the
+# 25 fF pin and arrived 54 to 108 ps after the point, and fed straight from
+# a tree net, the wire to the mouth made every core register 80 to 100 ps
+# later. A feed buffer at the start point therefore drives the wire to the
+# mouth.
 # Timing repair follows in a session of its own (cts_repair.tcl), because
 # reading the SDC again here, after the parasitics, crashes OpenSTA.
 
@@ -19,27 +15,34 @@
 # below share is global.
 set block [ord::get_db_block]
 
-# check that scan_clk reaches the three clock muxes with no tree buffer
+# check that scan_clk reaches the three clock muxes through its two port
+# buffers alone, the core mux on a buffer of its own
 set port_net [[$block findBTerm scan_clk] getNet]
-set port_buffer [[lindex [$port_net getITerms] 0] getInst]
 set scan_loads {}
-foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend scan_loads [[$iterm getInst] getName]
+foreach port_iterm [$port_net getITerms] {
+  set port_buffer [$port_iterm getInst]
+  set loads {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
   }
+  lappend scan_loads $loads
 }
-if {[llength $scan_loads] != 3 || [llength [lsearch -all -regexp $scan_loads {u_(core|link|ring)_mux[./]u_cell$}]] != 3} {
-  error "clock plan: scan_clk port buffer drives $scan_loads, not the three clock muxes"
+set muxes [lsort [concat {*}$scan_loads]]
+if {[llength $scan_loads] != 2 || [llength $muxes] != 3 \
+  || [llength [lsearch -all -regexp $muxes {u_(core|link|ring)_mux[./]u_cell$}]] != 3 \
+  || [lsearch -regexp $scan_loads {^\S*u_core_mux[./]u_cell$}] < 0} {
+  error "clock plan: scan_clk port buffers drive $scan_loads, not the core mux alone and the link and ring muxes"
 }
-puts "clock plan: scan_clk drives the three clock muxes from [$port_buffer getName]"
+puts "clock plan: scan_clk drives the core mux and the link and ring muxes from two port buffers"
 set ::tap_block $block
 set ::tap_dbu [$block getDbUnitsPerMicron]
-set ::tap_lead_low 30.0
-set ::tap_lead_high 45.0
-set ::tap_reach 80.0
-set slow [lindex $::env(CORNERS) 0]
-set fast [lindex $::env(CORNERS) end]
+set ::tap_reach 220.0
+set ::tap_slow [lindex $::env(CORNERS) 0]
+set ::tap_fast [lindex $::env(CORNERS) end]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # latest arrival of a clock's rising edge at a pin, in ps
@@ -76,46 +79,79 @@ proc tap_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::tap_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::tap_dbu}]]
 }
 
-# List the input of every tree buffer from the clock mux down, with its
-# arrival at the fast corner. A tap placed beside such an input joins its
-# net and arrives about as early.
-set ::tap_trees [dict create]
+# Start the core taps from a trunk buffer of their own beside the core mux.
+# Hung on the tree's own nets, the 28 core feed buffers made every core
+# register 30 to 54 ps later at the slow corner (run cts-11). The link taps
+# start from the link mux output itself, since its tree is short and a
+# trunk stage would leave no room for the lead.
+set ::tap_starts [dict create]
 foreach entry $::clock_macro_pins {
   lassign $entry macro pin root
-  if {[dict exists $::tap_trees $root]} {
+  if {[dict exists $::tap_starts $root]} {
     continue
   }
   set root_net [$block findNet $root]
-  set driver [$root_net getFirstOutput]
-  if {![regexp {u_(core|link|ring)_mux[./]u_cell$} [[$driver getInst] getName] -> domain]} {
+  set mux [[$root_net getFirstOutput] getInst]
+  if {![regexp {u_(core|link|ring)_mux[./]u_cell$} [$mux getName] -> domain]} {
     error "clock plan: net $root is not driven by a clock mux"
   }
-  set clock ${domain}_clk
-  set points {}
-  set queue [list $root_net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      # the builder's dummy loads drive nothing
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set time [tap_arrival [tap_pin $iterm] $clock $fast]
-      if {$time ne ""} {
-        lappend points [list $net $time {*}[tap_point $iterm]]
-      }
-      lappend queue [$output getNet]
-    }
+  if {$domain eq "core"} {
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_trunk_$domain]
+    $trunk setLocation {*}[$mux getLocation]
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $root_net
+    set trunk_net [odb::dbNet_create $block clock_trunk_${domain}_net]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    dict set ::tap_starts $root [list $domain $trunk_net [$trunk findITerm Y]]
+  } else {
+    dict set ::tap_starts $root [list $domain $root_net [$mux findITerm Y]]
   }
-  dict set ::tap_trees $root [list $clock $points]
-  puts "clock plan: $domain tree has [llength $points] buffer inputs from $root down"
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Measure each domain's start point at both corners and its latest register
+# at the slow corner.
+proc tap_walk {} {
+  set ::tap_trees [dict create]
+  foreach {root start} $::tap_starts {
+    lassign $start domain start_net start_iterm
+    set clock ${domain}_clk
+    set latest 0.0
+    set queue [list [$::tap_block findNet $root]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [regexp {^clock_(tap|trunk)_} [$inst getName]]} {
+          continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          set time [tap_arrival [tap_pin $iterm] $clock $::tap_slow]
+          if {$time ne "" && $time > $latest} {
+            set latest $time
+          }
+        }
+      }
+    }
+    set pin [tap_pin $start_iterm]
+    set point [list $start_net [tap_arrival $pin $clock $::tap_fast] [tap_arrival $pin $clock $::tap_slow] {*}[tap_point $start_iterm]]
+    if {[lindex $point 1] eq "" || [lindex $point 2] eq ""} {
+      error "clock plan: no $clock arrival at [get_full_name $pin]"
+    }
+    dict set ::tap_trees $root [list $clock [list $point] $latest]
+    puts [format "clock plan: %s taps start at %.1f ps fast, %.1f ps slow, latest register %.1f ps slow" \
+      $domain [lindex $point 1] [lindex $point 2] $latest]
+  }
+}
+tap_walk
 
 # first row clear of every macro and its halo, from a pin towards the core's
 # middle, in um
@@ -148,14 +184,41 @@ proc tap_mouth {inst iterm} {
   return [list $x $mouth]
 }
 
-# add a buffer at each macro clock pin and find the flops that the pin must lead
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+# Each tap is a chain from its domain's start point to the macro pin: a feed
+# buffer beside the point, and at the mouth of the pin channel optional HB delay
+# cells and the tap buffer. The macro must lead its flops by at least 25 ps
+# at the fast corner and stay within the 80 ps skew of the latest register
+# at the slow corner. SLVT cells and the tree slow down by about 1.55 from
+# the fast to the slow corner and wires hardly at all, while RVT cells slow
+# down by about 1.85, so an RVT chain with delay cells from an earlier point
+# arrives later at the slow corner for the same lead at the fast corner.
+# Against the routed run final-2, these estimates gave each lead 3 ps more
+# (spread 7 ps) and each slow arrival 15 ps more (spread 5 ps) at the
+# macros, with the registers unchanged. The targets keep 5 ps of lead and
+# 10 ps of skew in hand, since the far macros have no option that covers
+# the whole shift. A short chain can also be a single BUFx24 that drives
+# the pin from the start point.
+set ::tap_lead_target 30.0
+set ::tap_skew_target 70.0
+set ::tap_options [list {direct {} 1.0 1.55}]
+foreach vt {{SL 1.0 1.55} {R 1.25 1.85}} {
+  lassign $vt flavour fast_factor slow_ratio
+  foreach delay_cells {{} HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+    {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}} {
+    lappend ::tap_options [list $flavour $delay_cells $fast_factor $slow_ratio]
+  }
+}
+set ::tap_delay_cells {
+  HB2xp67_ASAP7_75t_R {21.7 42.2}
+  HB4xp67_ASAP7_75t_R {37.8 74.8}
+}
+
+# find the flops that each macro clock pin must lead
 set taps {}
 set count 0
 foreach entry $::clock_macro_pins {
   lassign $entry macro pin root
   set inst [$block findInst $macro]
-  set clock_iterm [$inst findITerm $pin]
   set clock [lindex [dict get $::tap_trees $root] 0]
   set side [string index $pin 0]
   set inputs {}
@@ -178,7 +241,7 @@ foreach entry $::clock_macro_pins {
     if {$flop_clock eq "NULL"} {
       continue
     }
-    set time [tap_arrival [tap_pin $flop_clock] $clock $fast]
+    set time [tap_arrival [tap_pin $flop_clock] $clock $::tap_fast]
     if {$time ne "" && ($launch eq "" || $time < $launch)} {
       set launch $time
     }
@@ -186,120 +249,171 @@ foreach entry $::clock_macro_pins {
   if {$launch eq ""} {
     error "clock plan: no flop drives $macro on its $pin side"
   }
-
-  # place the buffer at the mouth of the pin's channel
-  set buffer [odb::dbInst_create $block $buffer_master clock_tap_$count]
-  lassign [tap_mouth $inst $clock_iterm] mouth_x mouth_y
-  $buffer setLocation [expr {int($mouth_x * $::tap_dbu)}] [expr {int($mouth_y * $::tap_dbu)}]
-  $buffer setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block clock_tap_${count}_net]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm Y] connect $tap_net
-  $clock_iterm connect $tap_net
-
-  # add the feed buffer, which tap_choose places at the tree point
-  set feed [odb::dbInst_create $block $buffer_master clock_tap_${count}_feed]
-  $feed setLocation [expr {int($mouth_x * $::tap_dbu)}] [expr {int($mouth_y * $::tap_dbu)}]
-  $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block clock_tap_${count}_feed_net]
-  $feed_net setSigType CLOCK
-  [$feed findITerm Y] connect $feed_net
-  [$buffer findITerm A] connect $feed_net
-  lappend taps [list $macro $pin $root $clock $launch $feed 30.0 0.0 0.0 0.0]
+  set clock_iterm [$inst findITerm $pin]
+  lappend taps [dict create macro $macro pin $pin root $root clock $clock launch $launch index [llength $taps] \
+    scale_fast {chain 1.0 direct 1.0} scale_slow {chain 1.0 direct 1.0} pin_point [tap_point $clock_iterm] mouth [tap_mouth $inst $clock_iterm]]
   incr count
 }
 
-# Feed each buffer from the latest point within reach of its channel's mouth
-# that still leaves the lead. Without one, take the earliest point within
-# reach and leave the rest to hold repair.
+# Build a tap's chain for one option from one tree point. The old chain, if
+# any, goes first.
+proc tap_build {tap option point} {
+  set block $::tap_block
+  set index [dict get $tap index]
+  foreach suffix {"" _feed _delay0 _delay1 _delay2} {
+    set inst [$block findInst clock_tap_${index}${suffix}]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+    set net [$block findNet clock_tap_${index}${suffix}_net]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign $option vt delay_cell
+  lassign $point tree_net fast slow point_x point_y
+  set macro [$block findInst [dict get $tap macro]]
+  set clock_iterm [$macro findITerm [dict get $tap pin]]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt]
+  lassign [dict get $tap mouth] mouth_x mouth_y
+
+  if {$vt eq "direct"} {
+    set chain [list [list _feed $point_x $point_y [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]]]
+  } else {
+    set chain [list [list "" $mouth_x $mouth_y $master]]
+    foreach cell $delay_cell suffix {_delay0 _delay1 _delay2} {
+      if {$cell ne ""} {
+        lappend chain [list $suffix $mouth_x $mouth_y [[ord::get_db] findMaster $cell]]
+      }
+    }
+    lappend chain [list _feed $point_x $point_y $master]
+  }
+  set load $clock_iterm
+  foreach link $chain {
+    lassign $link suffix x y cell_master
+    set cell [odb::dbInst_create $block $cell_master clock_tap_${index}${suffix}]
+    $cell setLocation [expr {int($x * $::tap_dbu)}] [expr {int($y * $::tap_dbu)}]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_tap_${index}${suffix}_net]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+    set load [$cell findITerm A]
+  }
+  $load connect $tree_net
+  dict set tap option $option
+  dict set tap point $point
+  return $tap
+}
+
+# delay of a chain from its point to the pin at both corners, in ps
+proc tap_estimate {tap option point} {
+  lassign $option vt delay_cell fast_factor slow_ratio
+  lassign $point tree_net fast slow point_x point_y
+  lassign [dict get $tap pin_point] pin_x pin_y
+  lassign [dict get $tap mouth] mouth_x mouth_y
+  set length [expr {abs($point_x - $mouth_x) + abs($point_y - $mouth_y)}]
+  set pin_length [expr {abs($pin_x - $mouth_x) + abs($pin_y - $mouth_y)}]
+  # two BUFx12 and M5 wire of 19 ohm and 0.17 fF a micron into the feed
+  # wire and the 25 fF pin, at the fast corner
+  set wire [expr {0.0193 * $length * (5.0 + 0.17 * $length / 2) + 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2)}]
+  set cells [expr {30.0 * $fast_factor}]
+  if {$vt eq "direct"} {
+    set total [expr {$length + $pin_length}]
+    set wire [expr {0.0193 * $total * (25.0 + 0.17 * $total / 2)}]
+    set cells 20.0
+  }
+  set delay_fast [expr {$cells + $wire}]
+  set delay_slow [expr {$cells * $slow_ratio + $wire * 1.2}]
+  foreach cell $delay_cell {
+    lassign [dict get $::tap_delay_cells $cell] cell_fast cell_slow
+    set delay_fast [expr {$delay_fast + $cell_fast}]
+    set delay_slow [expr {$delay_slow + $cell_slow}]
+  }
+  set kind [expr {$vt eq "direct" ? "direct" : "chain"}]
+  return [list $length [expr {$delay_fast * [dict get $tap scale_fast $kind]}] [expr {$delay_slow * [dict get $tap scale_slow $kind]}]]
+}
+
+# Choose the option and point that leave the most margin against both the
+# lead and the skew target.
 proc tap_choose {tap} {
-  lassign $tap macro pin root clock launch feed delay
-  set clock_iterm [[$::tap_block findInst $macro] findITerm $pin]
-  lassign [tap_point $clock_iterm] pin_x pin_y
-  set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
-  set location [$buffer getBBox]
-  set x [expr {[$location xMin] / double($::tap_dbu)}]
-  set y [expr {[$location yMin] / double($::tap_dbu)}]
-  set pin_length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  lassign [dict get $::tap_trees [dict get $tap root]] clock points latest
+  set floor [expr {$latest - $::tap_skew_target}]
   set best ""
-  set earliest ""
-  foreach point [lindex [dict get $::tap_trees $root] 1] {
-    lassign $point net time point_x point_y
-    set length [expr {abs($point_x - $x) + abs($point_y - $y)}]
-    if {$length > $::tap_reach} {
-      continue
-    }
-    if {$earliest eq "" || $time < [lindex $earliest 1]} {
-      set earliest $point
-    }
-    # M5 wire of 19 ohm and 0.17 fF a micron from the feed buffer to the tap
-    # buffer's input and from the tap buffer into the 25 fF pin, plus both
-    # buffers
-    set expected [expr {$delay + 0.0193 * $length * (5.0 + 0.17 * $length / 2) \
-      + 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2)}]
-    if {$launch - $time - $expected < $::tap_lead_low} {
-      continue
-    }
-    if {$best eq "" || $time > [lindex $best 1]} {
-      set best $point
+  foreach option $::tap_options {
+    foreach point $points {
+      lassign [tap_estimate $tap $option $point] length delay_fast delay_slow
+      if {$length > $::tap_reach} {
+        continue
+      }
+      set lead [expr {[dict get $tap launch] - [lindex $point 1] - $delay_fast}]
+      set arrival [expr {[lindex $point 2] + $delay_slow}]
+      set margin [expr {min($lead - $::tap_lead_target, $arrival - $floor)}]
+      if {$best eq "" || $margin > [lindex $best 0]} {
+        set best [list $margin $option $point $lead $arrival]
+      }
     }
   }
   if {$best eq ""} {
-    set best $earliest
-    puts [format "clock plan: %s/%s has no tree point %.0f ps ahead of its flops at %.1f ps, takes one at %.1f ps" \
-      $macro $pin $::tap_lead_low $launch [lindex $best 1]]
+    error "clock plan: no tree point within $::tap_reach um of [dict get $tap macro]/[dict get $tap pin]"
   }
-  if {$best eq ""} {
-    error "clock plan: no tree point within $::tap_reach um of $macro/$pin"
+  lassign $best margin option point
+  if {[dict exists $tap option] && [dict get $tap option] eq $option && [lindex [dict get $tap point] 0] eq [lindex $point 0]} {
+    dict set tap point $point
+    return $tap
   }
-  set input [$feed findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect [lindex $best 0]
-  $feed setLocation [expr {int([lindex $best 2] * $::tap_dbu)}] [expr {int([lindex $best 3] * $::tap_dbu)}]
-  set length [expr {abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)}]
-  return [lreplace $tap 7 9 [lindex $best 1] $length $pin_length]
+  return [tap_build $tap $option $point]
 }
 
-# measure each macro's lead and the delay from its tree point
-proc tap_measure {taps corner} {
-  set measured {}
-  foreach tap $taps {
-    lassign $tap macro pin root clock launch buffer delay source
-    set arrival [tap_arrival [get_pins "$macro/$pin"] $clock $corner]
-    if {$arrival eq ""} {
-      puts "clock plan: $macro/$pin has no $clock arrival at $corner"
-      set arrival $launch
-    }
-    lappend measured [list $tap [expr {$launch - $arrival}] [expr {$arrival - $source}] $arrival]
+# measured lead at the fast corner and arrival at the slow corner
+proc tap_measure {tap} {
+  set pin [get_pins "[dict get $tap macro]/[dict get $tap pin]"]
+  set clock [dict get $tap clock]
+  set fast [tap_arrival $pin $clock $::tap_fast]
+  set slow [tap_arrival $pin $clock $::tap_slow]
+  if {$fast eq "" || $slow eq ""} {
+    error "clock plan: [dict get $tap macro]/[dict get $tap pin] has no $clock arrival"
   }
-  return $measured
+  return [list [expr {[dict get $tap launch] - $fast}] $fast $slow]
 }
 
-# choose, measure, and choose again where the lead missed its window
+# Choose, measure, and choose again with each chain's estimate scaled to
+# what was measured. The points' arrivals are measured again each round,
+# since the taps load the tree.
 set chosen {}
 foreach tap $taps {
   lappend chosen [tap_choose $tap]
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set retry 0
-set taps {}
-foreach item [tap_measure $chosen $fast] {
-  lassign $item tap lead delay
-  if {$lead < $::tap_lead_low || $lead > $::tap_lead_high} {
-    lassign [lrange $tap 8 9] length pin_length
-    set buffer_delay [expr {max(5.0, $delay - 0.0193 * $length * (5.0 + 0.17 * $length / 2) \
-      - 0.0193 * $pin_length * (25.0 + 0.17 * $pin_length / 2))}]
-    set tap [tap_choose [lreplace $tap 6 6 $buffer_delay]]
-    incr retry
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set measured {}
+  foreach tap $chosen {
+    lassign [tap_measure $tap] lead fast slow
+    lassign [tap_estimate $tap [dict get $tap option] [dict get $tap point]] length delay_fast delay_slow
+    set start [get_pins "clock_tap_[dict get $tap index]_feed/A"]
+    set start_fast [tap_arrival $start [dict get $tap clock] $::tap_fast]
+    set start_slow [tap_arrival $start [dict get $tap clock] $::tap_slow]
+    set kind [expr {[lindex [dict get $tap option] 0] eq "direct" ? "direct" : "chain"}]
+    dict set tap scale_fast $kind [expr {max(0.5, ($fast - $start_fast) / $delay_fast * [dict get $tap scale_fast $kind])}]
+    dict set tap scale_slow $kind [expr {max(0.5, ($slow - $start_slow) / $delay_slow * [dict get $tap scale_slow $kind])}]
+    puts [format "clock plan: round %d %s/%s lead %.1f slow %.1f chain %.1f / %.1f ps, estimated %.1f / %.1f" $round \
+      [dict get $tap macro] [dict get $tap pin] $lead $slow [expr {$fast - $start_fast}] [expr {$slow - $start_slow}] $delay_fast $delay_slow]
+    lappend measured $tap
   }
-  lappend taps $tap
+  tap_walk
+  set chosen {}
+  foreach tap $measured {
+    lappend chosen [tap_choose $tap]
+  }
+  puts "clock plan: round $round chose [llength $chosen] taps again"
 }
-puts "clock plan: $count macro clock taps, $retry chosen again after measuring"
+puts "clock plan: $count macro clock taps"
 
-# legalize the tap buffers and connect their supplies
+# legalize the tap cells and connect their supplies
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -310,9 +424,13 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # report each tap
-puts [format "clock plan: %-64s %-8s %9s %9s %9s" "macro clock pin" clock "lead fast" "tap delay" "slow"]
-foreach item [tap_measure $taps $fast] slow_item [tap_measure $taps $slow] {
-  lassign $item tap lead delay
-  lassign $tap macro pin root clock
-  puts [format "clock plan: %-64s %-8s %9.1f %9.1f %9.1f" "$macro/$pin" $clock $lead $delay [lindex $slow_item 3]]
+tap_walk
+puts [format "clock plan: %-64s %-8s %-6s %-20s %9s %9s %9s" "macro clock pin" clock option "delay cell" "lead fast" "slow" "floor"]
+foreach tap $chosen {
+  lassign [tap_measure $tap] lead fast slow
+  lassign [dict get $::tap_trees [dict get $tap root]] clock points latest
+  lassign [dict get $tap option] vt delay_cell
+  puts [format "clock plan: %-64s %-8s %-6s %-20s %9.1f %9.1f %9.1f" "[dict get $tap macro]/[dict get $tap pin]" \
+    [dict get $tap clock] $vt [expr {$delay_cell eq "" ? "-" : [join [string map {_ASAP7_75t_R ""} $delay_cell] +]}] \
+    $lead $slow [expr {$latest - 80.0}]]
 }
