@@ -13,3 +13,10 @@ set_global_routing_layer_adjustment M2-M7 0.20
 # wire (run grt-5).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# Keep only 15% of M4 and M6 back, the horizontal layers of the west pins.
+# After the repair in run grt-12, the incremental route ended with an
+# overflow of 1 in four gcells at x = 5 um between the pass-through pins
+# (GRT-0232, capacity 15 to 17).
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
