@@ -977,6 +977,15 @@ must stay within the 80 ps skew target (design review R12). Hold repair may
 use the slower Vt flavours and the HB delay cells, which the platform's
 default bars.
 
+The macro clock pins are taken off the trees before they are built. The core
+macros are clocked from a BUFx24 trunk beside the core mux, so that their
+chains load no tree net, and the link macros from the link mux output. Each
+chain is a feed buffer at the start point and a tap buffer at the mouth of
+the macro's pin channel, or a single BUFx24 for a short one. RVT cells and HB
+delay cells at the mouth make a chain arrive later at SS for the same lead at
+FF. ``scan_clk`` enters the west edge level with the core mux and drives the
+core mux from a buffer of its own.
+
 Clock tree and scan
 -------------------
 

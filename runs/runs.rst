@@ -429,3 +429,73 @@ not reached or the figure was not measured.
      - 0 (routing check)
      - 8,758
      - ``signoff_second.rst``
+   * - cts-11a
+     - taps on tree points, chosen for lead and skew together (placement of final-2)
+     - clock tree, no repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_fourth.rst``
+   * - cts-11b
+     - cts-11a with RVT and HB chains within 160 um
+     - clock tree, stopped in the third round
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_fourth.rst``
+   * - cts-12
+     - core taps on an RVT trunk, link taps on the link mux output
+     - clock tree, no repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_fourth.rst``
+   * - place-6
+     - scan_clk on the west edge at y = 84 um
+     - detailed placement, scan shift simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_fourth.rst``
+   * - grt-11
+     - per-mode hold repair (grt_hold.tcl) tried on the global route of final-2
+     - global route, hold repaired
+     - +2.8 (func SDC, global route)
+     - 0
+     - +15.0 (FF, both modes)
+     - 0
+     - --
+     - --
+     - ``route_fourth.rst``
+   * - cts-13
+     - SLVT trunk, direct option, own scan_clk buffer for the core mux (place-6)
+     - clock tree, repaired
+     - +20.5 (placement parasitics, flow SDC)
+     - 0
+     - +9.7 (FF)
+     - --
+     - --
+     - --
+     - ``cts_fourth.rst``
+   * - grt-12
+     - global route of cts-13 with the per-mode hold repair
+     - global route (incremental route after repair failed, GRT-0232)
+     - --
+     - --
+     - --
+     - 1 in 4 gcells (west pins)
+     - --
+     - --
+     - ``route_fourth.rst``
