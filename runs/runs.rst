@@ -499,3 +499,13 @@ not reached or the figure was not measured.
      - --
      - --
      - ``route_fourth.rst``
+   * - grt-13
+     - grt-12 with 15% of M4 and M6 kept back
+     - global route, repaired, hold repaired per mode
+     - +0.6 (func SDC, global route)
+     - 0
+     - +15.0 (FF, both modes)
+     - 0
+     - --
+     - 8,940
+     - ``route_fourth.rst``
