@@ -147,7 +147,8 @@ First review
        80 ps skew. A per-class hold budget (about 4%) is kept, band register
        pairs are removed, and hold repair may use slower Vt and HB cells.
      - first clock tree run (hold buffers by class) and the hold-buffer area
-       check; sign-off hold at FF
+       check; ``make clock-tree`` (macro lead at FF, skew with the macro
+       pins at SS, ``runs/cts_fourth.rst``); sign-off hold at FF
    * - R13
      - With synchronous reset on every flop, a core reset alone blanks the
        neighbour's pass-through bus.

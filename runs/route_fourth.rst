@@ -106,3 +106,51 @@ other            348    34.7      0.39%
 ===============  =====  ========  ======
 
 The congestion map of grt-13 is ``doc/images/gorlitz_sab_grt_congestion.png``.
+
+Detailed route of grt-13
+========================
+
+Run route-4 routed grt-13 on 8 threads. Its first passes came close to
+route-3's, but the markers that were left went away slowly:
+
+====  ===============  ===============
+Pass  route-3 markers  route-4 markers
+====  ===============  ===============
+0     20,249           22,070
+1     2,469            3,518
+2     1,792            2,982
+3     111              882
+4     13               728
+5     13               491
+6     0                470
+7     --               458
+8     --               393
+9     --               384
+10    --               336
+====  ===============  ===============
+
+The run was stopped during pass 11, two hours in, since at about 13% fewer
+markers a pass it would have needed well over another hour. It wrote no
+routed database, and no GDS or sign-off run was made from the current flow.
+
+The report after pass 5 places 490 of its 491 markers at x = 0 to 10 um and
+y = 50 to 80 um, among the pass-through input pins and their registers on
+the west edge, mostly M2 shorts and end-of-line spacing, and M4
+end-of-line keep-outs::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5
+   Short              117      6     27      1     27      0      2      0
+   eolKeepOut          72      0     27      0     57      0     12      0
+
+That is the spot where grt-12 overflowed, and grt-13 let the global router
+use more of M4 and M6 there (15% kept back instead of 20%). In both final-2
+and grt-13 the west pins between y = 50 and 80 um stand on every track of
+M4 (187 pins, 0.048 um apart) and M6 (175 pins, 0.064 um apart), and the
+cells beside them hardly changed: 1,516 cells at x < 10 um against 1,545 in
+final-2, with 372 HB4 hold cells against 329. The band-hop hold buffers came
+to 830 against 780. So the spot was already at its limit in final-2, and
+which of the new run's wires tipped it was not found. Two ways remain for
+the next run: a smaller func margin in ``grt_hold.tcl`` (its func session
+added 1,516 cells, most of them on scan hops), so that the incremental route
+fits with 20% kept back, or the pass-through pins spread over more of the
+west edge.

@@ -509,3 +509,13 @@ not reached or the figure was not measured.
      - --
      - 8,940
      - ``route_fourth.rst``
+   * - route-4
+     - detailed route of grt-13
+     - detailed route, stopped during pass 11
+     - --
+     - --
+     - --
+     - --
+     - 336 (router, after pass 10)
+     - --
+     - ``route_fourth.rst``
