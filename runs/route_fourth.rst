@@ -149,8 +149,10 @@ M4 (187 pins, 0.048 um apart) and M6 (175 pins, 0.064 um apart), and the
 cells beside them hardly changed: 1,516 cells at x < 10 um against 1,545 in
 final-2, with 372 HB4 hold cells against 329. The band-hop hold buffers came
 to 830 against 780. So the spot was already at its limit in final-2, and
-which of the new run's wires tipped it was not found. Two ways remain for
-the next run: a smaller func margin in ``grt_hold.tcl`` (its func session
-added 1,516 cells, most of them on scan hops), so that the incremental route
-fits with 20% kept back, or the pass-through pins spread over more of the
-west edge.
+which of the new run's wires tipped it was not found. The candidates for the
+next run are the scan_clk pin and its two BUFx24 port buffers, which now
+stand inside the pass-through band at y = 84 um (grt-12's first overflow was
+at y = 85 um, beside them), the cells that the func session of
+``grt_hold.tcl`` adds (1,516, most of them on scan hops, though grt-12
+overflowed before that session ran), and the spacing of the pass-through
+pins themselves.
