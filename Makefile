@@ -31,8 +31,9 @@ GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl flow/scripts/po
   flow/scripts/move_stranded.tcl flow/scripts/grt_hold.tcl flow/constraints/common.sdc flow/constraints/func.sdc \
   flow/constraints/shift.sdc
 ROUTE_INPUTS := $(STAMP_DIR)/grt
-ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/move_stranded.tcl $(SDC_FILES)
-FINAL_INPUTS := $(STAMP_DIR)/route flow/scripts/final_report.tcl
+ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/move_stranded.tcl flow/constraints/common.sdc \
+  flow/constraints/func.sdc flow/constraints/shift.sdc
+FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
 
 # stage hooks that flow/config.mk does not name, so that synthesis keeps its stamp
 CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CURDIR)/flow/scripts/post_cts.tcl
@@ -126,18 +127,18 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair the hold misses of both sign-off modes on the routed design, from
-# the router's result (5_3_fillcell.odb) to 5_4_eco.odb. The stage is not
-# part of the chain to the GDS yet: it has not run to the end on a routed
-# design.
+# Repair the hold misses of each sign-off mode on the routed design, from the
+# router's result (5_3_fillcell.odb) to 5_4_eco.odb, which then stands as
+# 5_route.odb for the final stage. With no miss, the result is the input.
 eco: route
 	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb
+	  sh -c '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb && \
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 	@grep -h "eco: .*WNS" $(WORK)/logs/asap7/gorlitz_sab/$(FLOW_VARIANT)/5_4_eco.log
 
 # fill, the final report and the GDS
-final: route
+final: eco
 	$(STAGE) final $(RESULTS)/6_final.gds $(FINAL_INPUTS) -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(FINAL_HOOKS) && $(ORFS) do-gds'
 

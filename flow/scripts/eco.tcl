@@ -1,91 +1,194 @@
-# Gorlitz-SAB ECO on the routed design
+# Gorlitz-SAB hold ECO on the routed design, each sign-off mode in turn
 
-# Slew, capacitance and hold are repaired for both modes in one session, so that the design is
-# routed again only once. The flow SDC leaves test_mode and scan_en free, so
-# scan_clk reaches every register beside the functional clocks. The held
-# functional ports get shift mode's 0 ps minimum against scan_clk on top.
-# The routed database is extracted as the final report does, hold is
-# repaired with HB buffers only, the old cells stay where they are, and only
-# the nets that the new and resized cells touch are routed again.
+# The ECO reads the router's result (ECO_INPUT), repairs hold at the fast
+# corner in shift mode and then in func mode, and writes ECO_OUTPUT. Each
+# step runs in an OpenROAD session of its own:
+#
+#   extract   RC extraction of a database to SPEF, with the platform's via
+#             resistances. Extraction drops the router's patches from the
+#             database, so it never shares a session with a write_db.
+#   repair    one mode at one corner: the corner's libraries only, read_db,
+#             read_spef, then the mode's sign-off SDC, as a sign-off timing
+#             session loads them. With both corners loaded, or with the SDC
+#             read before the SPEF, the shift miss of run signoff-2 read
+#             +0.25 to +1.1 ps instead of -1.2 ps (runs/route_fourth.rst).
+#             Hold is repaired with HB cells and 5 ps to spare; the new cells
+#             are legalized with the old ones locked, and only the nets that
+#             they touch are routed again.
+#   report    worst setup and hold of one mode at one corner.
+#
+# A repair at the fast corner alone does not protect setup at the slow
+# corner, so func setup at SS is read before and after, and the stage fails
+# if it got worse and is negative.
 
 fconfigure stdout -buffering line
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set margin 5
 
-# Extraction drops the router's patches from the database, so the routed
-# input is extracted in a session of its own that writes only the SPEF.
-set spef [file rootname $::env(ECO_OUTPUT)]_before.spef
-if {[info exists ::env(ECO_EXTRACT)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Run one session of this script and pass its lines through.
+proc run_session {args} {
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  set command [list [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script]]
+  set channel [open "|$command 2>@1" r]
+  set ::session_lines {}
+  while {[gets $channel line] >= 0} {
+    puts $line
+    lappend ::session_lines $line
+  }
+  set failed [catch {close $channel} message]
+  foreach {name value} $args {
+    unset ::env($name)
+  }
+  if {$failed} {
+    error "eco: session $args failed: $message"
+  }
+  return $::session_lines
+}
+
+# The slack figures that a report or repair session printed.
+proc slack_line {lines pattern} {
+  foreach line $lines {
+    if {[regexp $pattern $line -> value]} {
+      return $value
+    }
+  }
+  error "eco: no line matches '$pattern'"
+}
+
+if {![info exists ::env(ECO_SESSION)]} {
+  set start [clock seconds]
+  set input $::env(ECO_INPUT)
+  set output $::env(ECO_OUTPUT)
+  set work [file rootname $output]
+  set spef ${work}_0.spef
+  run_session ECO_SESSION extract ECO_DB $input ECO_SPEF $spef
+  set lines [run_session ECO_SESSION report ECO_DB $input ECO_SPEF $spef ECO_MODE func ECO_CORNER slow]
+  set setup_before [slack_line $lines {^eco: func\s+slow\s+report\s+setup WNS\s+(\S+)}]
+
+  set db $input
+  set step 0
+  foreach mode {shift func} {
+    incr step
+    set next ${work}_$step.odb
+    # Run the repair again, up to three times, with the wires of each pin
+    # that the router found no access point for cleared too.
+    file delete $next
+    set pins {}
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {run_session ECO_SESSION repair ECO_DB $db ECO_SPEF $spef ECO_MODE $mode \
+        ECO_CORNER fast ECO_RESULT $next ECO_CLEAR_PINS $pins} message]
+      set found {}
+      foreach line $::session_lines {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          lappend found $pin
+        }
+      }
+      if {!$failed} {
+        break
+      }
+      if {[llength $found] == 0 || $attempt == 3} {
+        error $message
+      }
+      set pins [lsort -unique [concat $pins $found]]
+      puts "eco: $mode repair again with the wires of [llength $pins] pins without access cleared: $pins"
+    }
+    if {[file exists $next]} {
+      set db $next
+      set spef ${work}_$step.spef
+      run_session ECO_SESSION extract ECO_DB $db ECO_SPEF $spef
+    }
+  }
+
+  # the result in both modes at both corners
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set lines [run_session ECO_SESSION report ECO_DB $db ECO_SPEF $spef ECO_MODE $mode ECO_CORNER $corner]
+      if {$mode eq "func" && $corner eq "slow"} {
+        set setup_after [slack_line $lines {^eco: func\s+slow\s+report\s+setup WNS\s+(\S+)}]
+      }
+    }
+  }
+  if {$setup_after < 0 && $setup_after < $setup_before} {
+    error "eco: func setup WNS at the slow corner went from $setup_before to $setup_after ps"
+  }
+  file copy -force $db $output
+  puts "eco: func setup WNS at the slow corner $setup_before ps before, $setup_after ps after"
+  puts "eco: wrote [file tail $output] in [expr {[clock seconds] - $start}] s"
   exit
 }
-set command [list [info nameofexecutable] -no_init -no_splash -exit [info script]]
-set ::env(ECO_EXTRACT) 1
-exec {*}$command >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACT)
 
-# worst hold and setup slack at each corner
-proc report_corners {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco: %-6s %-5s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
-      $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+source $::env(SCRIPTS_DIR)/load.tcl
+set session $::env(ECO_SESSION)
+
+# Extract with the via resistances of the platform's setRC.tcl, which
+# set_layer_rc gives to the estimate but the technology does not carry.
+if {$session eq "extract"} {
+  read_db $::env(ECO_DB)
+  set tech [ord::get_db_tech]
+  set vias 0
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+      [$tech findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+      incr vias
+    }
   }
+  close $rc
+  if {$vias == 0} {
+    error "eco: no via resistance in setRC.tcl"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  puts "eco: extracted [file tail $::env(ECO_DB)] with $vias via resistances"
+  exit
 }
 
-# read the constraints with the tree built, before any parasitics
+# one corner's libraries, the database, its parasitics, the mode's SDC
+# (read_liberty.tcl unsets a variable named corner)
+set mode $::env(ECO_MODE)
+set ::env(CORNERS) $::env(ECO_CORNER)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set eco_corner $::env(ECO_CORNER)
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-read_sdc flow/constraints/flow.sdc
-# Take the reference pin that the SDC's own at_mean_arrival chose. Called
-# again once the SDC's exceptions exist, it ran for over 20 minutes.
-set chosen [array names ::clock_arrival::chosen scan_clk,*]
-if {[llength $chosen] != 1} {
-  error "eco: [llength $chosen] scan_clk reference pins chosen by the SDC, 1 expected"
+cd $root
+read_sdc flow/constraints/$mode.sdc
+
+proc report_slack {label} {
+  set corner $::env(ECO_CORNER)
+  puts [format "eco: %-5s %-5s %-7s setup WNS %8.1f TNS %10.1f hold WNS %8.1f TNS %10.1f ps" \
+    $::env(ECO_MODE) $corner $label \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
-set scan [list -clock scan_clk -reference_pin $::clock_arrival::chosen([lindex $chosen 0])]
-set held {mesh_* link_tx_* link_rx_* pass_* ring_in_* ring_out_*}
-set_input_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == input" $held]
-set_output_delay {*}$scan -min 0 -add_delay [get_ports -filter "direction == output" $held]
 
-# With the tree built, test_mode's bound takes the mean scan_clk latency as
-# its start and fails, as in cts_repair.tcl. Both sign-off modes hold
-# test_mode constant, and this stage repairs hold only.
-set_false_path -setup -from [get_ports test_mode]
+if {$session eq "report"} {
+  report_slack report
+  report_checks -path_delay min_max -format end -group_path_count 3
+  exit
+}
 
-# scan_en reaches each scan output through the gate that holds the port low
-# outside shift. The flow SDC leaves scan_en free, and that path then has
-# 5,000 ps of input and 5,000 ps of output budget in one 10,000 ps scan_clk
-# cycle, and failed by 360 to 420 ps (run cts-9). Both sign-off modes hold
-# scan_en constant, so the path never switches there, and repair leaves it.
-set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
-read_spef $spef
-report_corners before
-
-# note the cells and their places before the repair
+# repair session
+report_slack before
+if {[sta::worst_slack -corner $eco_corner -min] >= $margin} {
+  puts "eco: $mode hold at $eco_corner meets the $margin ps margin, no repair"
+  exit
+}
 set old_cells [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# Repair slew and capacitance with the flow's margins, then hold with the HB
-# delay cells, 5 ps to spare. The platform bars the HB cells with all other
-# *xp* cells. The router follows the changes from here.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 unset_dont_use [get_lib_cells *HB*xp67*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $margin -verbose
 
 # Place the new buffers around the old cells, which stay locked. Where a
 # buffer finds no room that way, legalize again with every cell free.
@@ -101,9 +204,10 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-puts "eco: added [llength $new_cells] cells"
-
-# move stranded repair cells onto their loads
+puts "eco: $mode added [llength $new_cells] cells"
+if {[llength $new_cells] == 0} {
+  error "eco: $mode hold misses the $margin ps margin and repair added no cell"
+}
 source flow/scripts/move_stranded.tcl
 puts "eco: [move_stranded_cells $new_cells] new cells moved onto their loads"
 set_placement_padding -global \
@@ -120,41 +224,71 @@ if {!$legal} {
 check_placement -verbose
 global_connect
 
-# Route the nets of the new, moved and resized cells again. The net that a buffer
-# splits keeps wires to a pin it no longer has, so its wires go too.
+# Route the nets of the new, moved and resized cells again. The net that a
+# buffer splits keeps wires to a pin it no longer has, so its wires go too.
+# So do the nets of the old cells within 3 um of a new cell: in the first
+# trial on the routed final-2, the router stopped on the untouched scan
+# input of a register beside a new buffer (DRT-1231, no access point).
+# A pin that still has none is named by the driver in ECO_CLEAR_PINS when
+# it runs the session again.
 set moved {}
 foreach inst $locked {
   if {[list [$inst getLocation] [[$inst getMaster] getName]] ne [dict get $old_cells [$inst getName]]} {
     lappend moved $inst
   }
 }
-puts "eco: moved or resized [llength $moved] old cells"
-set touched 0
-foreach inst [concat $new_cells $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
+puts "eco: $mode moved or resized [llength $moved] old cells"
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {3 * $dbu}]
+set cleared [concat $new_cells $moved]
+foreach new $new_cells {
+  set box [$new getBBox]
+  foreach inst $locked {
+    set other [$inst getBBox]
+    if {[$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach &&
+        [$other yMax] > [$box yMin] - $reach && [$other yMin] < [$box yMax] + $reach} {
+      lappend cleared $inst
     }
   }
 }
-puts "eco: cleared the wires of $touched nets"
+set pins {}
+if {[info exists ::env(ECO_CLEAR_PINS)]} {
+  set pins $::env(ECO_CLEAR_PINS)
+}
+set nets {}
+foreach inst [lsort -unique $cleared] {
+  foreach iterm [$inst getITerms] {
+    lappend nets [$iterm getNet]
+  }
+}
+foreach pin $pins {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin in the design"
+  }
+  lappend nets [$iterm getNet]
+}
+set touched 0
+foreach net [lsort -unique $nets] {
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco: $mode cleared the wires of $touched nets, [llength $pins] of them named"
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  error "eco: $mode detailed route left $markers markers"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(ECO_OUTPUT)
-puts "eco: wrote [file tail $::env(ECO_OUTPUT)]"
-
-# report each corner on the routed result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_corners after
-report_checks -path_delay min -group_path_count 3 -format end -scenes [lindex $::env(CORNERS) end]
+write_db $::env(ECO_RESULT)
+puts "eco: $mode wrote [file tail $::env(ECO_RESULT)]"

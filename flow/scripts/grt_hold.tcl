@@ -4,11 +4,20 @@ fconfigure stdout -buffering line
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set results $::env(RESULTS_DIR)
 
-# Repair hold at both corners with 15 ps to spare. Against the extracted
-# routed design, fast-corner hold at global route read from 17 ps too high to
-# 12 ps too low, and 15 of 20,500 shift endpoints read over 10 ps too high.
-# The one sign-off miss read 12.0 ps here and -1.2 ps once routed.
-set margin 15
+# Repair hold in each mode at both corners with 10 ps to spare, the margin
+# of the repairs after the tree and after global route. With those alone,
+# run final-2 met func hold at sign-off and missed shift hold at one
+# endpoint by 1.2 ps; the ECO after detailed route (eco.tcl) times each mode
+# as sign-off does and repairs such misses.
+#
+# Against the extracted routed design, fast-corner hold at global route read
+# from 17 ps too high to 12 ps too low, and the miss read 12.0 ps here and
+# -1.2 ps once routed. A margin of 15 ps, though, took about 1,650 cells in
+# runs grt-13 and grt-14a, many of them beside the west pass-through
+# registers. At y = 50 to 66 um, x = 2 to 14 um was already about 85% full,
+# and the cells took x = 10 to 14 um from 55% to 68% full. Detailed route
+# run route-4 did not converge there.
+set margins {func 10 shift 10}
 
 # worst setup and hold slack at each corner
 proc report_corners {label} {
@@ -67,9 +76,10 @@ if {![info exists ::env(GRT_HOLD_MODE)]} {
 
 # load the design at both corners
 set mode $::env(GRT_HOLD_MODE)
+set margin [dict get $margins $mode]
 set input $::env(GRT_HOLD_INPUT)
 set output $::env(GRT_HOLD_OUTPUT)
-puts "grt hold: $mode mode on $input"
+puts "grt hold: $mode mode on $input, hold margin $margin ps"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/$input

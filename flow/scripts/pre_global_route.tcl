@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment M3 0.35
 # Keep only 15% of M4 and M6 back, the horizontal layers of the west pins.
 # After the repair in run grt-12, the incremental route ended with an
 # overflow of 1 in four gcells at x = 5 um between the pass-through pins
-# (GRT-0232, capacity 15 to 17).
+# (GRT-0232, capacity 15 to 17). Back at 20% in run grt-14, the incremental
+# route after the stage's own repair (334 cells) failed the same way, with
+# GRT-0704 suggesting 18%.
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
