@@ -12,9 +12,10 @@
 #             session loads them. With both corners loaded, or with the SDC
 #             read before the SPEF, the shift miss of run signoff-2 read
 #             +0.25 to +1.1 ps instead of -1.2 ps (runs/route_fourth.rst).
-#             Hold is repaired with HB cells and 5 ps to spare; the new cells
-#             are legalized with the old ones locked, and only the nets that
-#             they touch are routed again.
+#             A mode that misses hold is repaired with HB cells and 5 ps to
+#             spare; the new cells are legalized with the old ones locked,
+#             and the nets that they and their neighbours touch are routed
+#             again. The router still passes over the whole design.
 #   report    worst setup and hold of one mode at one corner.
 #
 # A repair at the fast corner alone does not protect setup at the slow
@@ -175,8 +176,10 @@ if {$session eq "report"} {
 
 # repair session
 report_slack before
-if {[sta::worst_slack -corner $eco_corner -min] >= $margin} {
-  puts "eco: $mode hold at $eco_corner meets the $margin ps margin, no repair"
+# The session reads the same slack as sign-off (-1.2 ps on final-2), so a
+# met mode is left alone: a repair reroutes the whole design once more.
+if {[sta::worst_slack -corner $eco_corner -min] >= 0} {
+  puts "eco: $mode hold at $eco_corner is met, no repair"
   exit
 }
 set old_cells [dict create]
@@ -206,7 +209,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $mode added [llength $new_cells] cells"
 if {[llength $new_cells] == 0} {
-  error "eco: $mode hold misses the $margin ps margin and repair added no cell"
+  error "eco: $mode hold is missed and repair added no cell"
 }
 source flow/scripts/move_stranded.tcl
 puts "eco: [move_stranded_cells $new_cells] new cells moved onto their loads"
