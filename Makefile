@@ -40,7 +40,7 @@ CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CU
 FINAL_HOOKS := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report.tcl
 
 .PHONY: model synth outline floorplan global_place place scan cts grt grt-report route eco final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
-.PHONY: gds-image ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
+.PHONY: gds-image worst-paths ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
 
 # The test command: sign-off's function checks and the flow through global
 # placement with its checks, side by side. ORFS runs its own steps in order
@@ -148,6 +148,12 @@ signoff: final
 	signoff run signoff/gorlitz_sab.toml; status=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks scan-shift || status=1; \
 	  exit $$status
+
+# The worst path of each mode, corner and check of the last sign-off run,
+# as runs/worst_paths.rst (name the run with SIGNOFF_RUN=)
+SIGNOFF_RUN ?= unnamed
+worst-paths:
+	python3 flow/scripts/worst_paths.py build/signoff/gorlitz_sab/timing $(SIGNOFF_RUN) runs/worst_paths.rst
 
 # Check a placed database: the SDC of each mode and of the flow, macros and
 # supplies, then signoff's early run and the floorplan targets.

@@ -519,3 +519,73 @@ not reached or the figure was not measured.
      - 336 (router, after pass 10)
      - --
      - ``route_fourth.rst``
+   * - grt-14
+     - global route of cts-13, hold repair with 10 ps (func) and 15 ps (shift), M4 and M6 at 20%
+     - global route (incremental route after the stage's repair failed, GRT-0232)
+     - --
+     - --
+     - --
+     - failed after repair
+     - --
+     - --
+     - ``route_fifth.rst``
+   * - grt-14a
+     - grt-14 at 15% on M4 and M6, in a separate work tree
+     - global route, repaired, hold repaired per mode (1 func, 1,648 shift cells)
+     - +0.6 (func SDC, global route)
+     - 0
+     - +15.0 (FF, shift)
+     - 0
+     - --
+     - --
+     - ``route_fifth.rst``
+   * - grt-15
+     - global route of cts-13, hold repair with 10 ps in both modes, M4 and M6 at 15%
+     - global route, repaired, hold repaired per mode (1 func, 2 shift cells)
+     - +0.6 (func SDC, global route)
+     - 0
+     - +10.0 (FF, both modes)
+     - 0
+     - --
+     - --
+     - ``route_fifth.rst``
+   * - eco-2
+     - per-mode hold ECO on the router's result of final-2
+     - repair (2 HB cells); detailed route stopped twice on DRT-1231, third attempt stopped
+     - +3.4 (func, SS, as signoff-2)
+     - 0
+     - -1.2 before repair (shift, FF, as signoff-2)
+     - --
+     - --
+     - --
+     - ``route_fifth.rst``
+   * - route-5
+     - detailed route of grt-15
+     - detailed route, no marker after pass 5; ECO found nothing to repair
+     - +14.7 (func, SS, extracted)
+     - 0
+     - +2.0 (FF, both modes, extracted)
+     - --
+     - 0
+     - --
+     - ``route_fifth.rst``
+   * - final-3
+     - fill, final report and GDS of route-5
+     - GDS
+     - +14.7 (signoff-4)
+     - 0
+     - +2.0 (signoff-4)
+     - --
+     - 0 (router)
+     - 8,772 (signoff-4)
+     - ``signoff_third.rst``
+   * - signoff-4
+     - ``signoff run --record`` on final-3
+     - sign-off: 26 passed; slack failed on its stale pending row only; electrical failed (slew, 76 pins at SS)
+     - +14.7
+     - 0
+     - +2.0
+     - --
+     - drc passed
+     - 8,772
+     - ``signoff_third.rst``
