@@ -38,18 +38,23 @@ are asynchronous to each other, and ``scan_clk`` is used only in shift mode.
 Each domain root has a clock mux that selects ``scan_clk`` when ``test_mode``
 is 1.
 
-==========  ========  =================  ============  ============================
-Clock       Period    Insertion target   Skew target   Latency at SS / FF
-==========  ========  =================  ============  ============================
-core_clk    1.176 ns  350 ps or less     80 ps         from the routed run
-link_clk    1.000 ns  350 ps or less     80 ps         from the routed run
-ring_clk    10 ns     350 ps or less     80 ps         from the routed run
-scan_clk    10 ns     350 ps or less     80 ps         from the routed run
-==========  ========  =================  ============  ============================
+==========  ========  =================  ============  ================================
+Clock       Period    Insertion target   Skew target   Register latency at SS / FF (ps)
+==========  ========  =================  ============  ================================
+core_clk    1.176 ns  350 ps or less     80 ps         286 to 320 / 177 to 205
+link_clk    1.000 ns  350 ps or less     80 ps         251 to 259 / 149 to 156
+ring_clk    10 ns     350 ps or less     80 ps         159 to 162 / 96 to 99
+scan_clk    10 ns     350 ps or less     80 ps         core 311 to 345 / 195 to 223;
+                                                       link 265 to 273 / 161 to 168;
+                                                       ring 184 to 187 / 114 to 117
+==========  ========  =================  ============  ================================
 
-The per-corner latency figures are filled in from the routed run and have not
-been measured yet. Until then, plan your tree for up to 350 ps inside the
-block. The Liberty views carry the block's latency at each corner. Balance the
+The latencies are those of run final-3 (``make clock-tree`` on the routed
+database with extracted parasitics, ``runs/signoff_third.rst``), from the clock
+input to the clock pins of the block's registers. The SRAM macro clock pins
+come earlier by design: 228 to 283 ps at SS in the core domain and 179 to 213
+ps in the link domain. Core skew with the macro pins is 92.5 ps, over the 80 ps
+target. The Liberty views carry the block's latency at each corner. Balance the
 top's tree against the view of the same corner, because each view is written
 in a session with only its own corner loaded.
 

@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 Fifth route: fewer hold cells at the west edge, and the ECO
-=====================================================
+===========================================================
 
 Detailed route run route-4 (``route_fourth.rst``) stopped with 336 markers
 among the west pass-through pins. This record finds where its extra
