@@ -144,3 +144,46 @@ the router's result through unchanged::
 Against grt-15's +10.0 ps at FF in both modes, hold came out 8 ps lower once
 routed and extracted, inside the range that the calibration on final-2 had
 found. Func setup at SS rose from +0.6 ps at global route to +14.7 ps.
+
+The slew ECO (eco-3)
+====================
+
+Sign-off run signoff-4 (``signoff_third.rst``) found 76 pins over the
+0.32 ns slew limit on one mesh transmit net. The ECO's repair session now
+runs ``repair_design`` with the flow's slew margin, which on final-3 counts
+3 nets and changes nothing, and then splits each net that still drives a
+pin over the limit into groups of at most 32 loads, each behind a BUFx4 at
+its centre. Run eco-3 is ``make final`` with it, on route-5's result::
+
+   eco: shift split the 127 loads of u_mesh_port/u_tx_dat/net11747 into 4 groups
+   eco: shift added 4 cells
+   eco: shift cleared the wires of 856 nets, 0 of them named
+
+Its detailed route passed over the whole design again on 8 threads: 627,
+52, 34 and 0 markers in four passes, 41 minutes, peak 25.7 GB. No pin
+lacked an access point this time. The clearing takes every net of the
+cells near a new buffer, so it can take a register's clock net too (not
+counted here); clock nets should be left out of it.
+
+Read again in each mode at each corner, with the same sessions, the ECO's
+result has no pin over the slew limit (76 before, ``report_check_types
+-max_slew``), and its timing moved by at most 0.6 ps::
+
+   eco: func  slow  report  setup WNS     15.0 TNS        0.0 hold WNS     27.9 TNS        0.0 ps
+   eco: func  fast  report  setup WNS    323.0 TNS        0.0 hold WNS      2.1 TNS        0.0 ps
+   eco: shift slow  report  setup WNS    605.4 TNS        0.0 hold WNS     26.1 TNS        0.0 ps
+   eco: shift fast  report  setup WNS    753.2 TNS        0.0 hold WNS      2.1 TNS        0.0 ps
+   eco: func setup WNS at the slow corner 14.7 ps before, 15.0 ps after
+   eco: wrote 5_4_eco.odb in 3528 s
+
+Run final-4 is the fill, final report and GDS of eco-3's result. A partial
+sign-off run on it, ``signoff run --only electrical,slack --out
+build/signoff/only5``, read::
+
+   FAIL  electrical   13 of 14 items passed, 497 s
+           fail pending/*: nothing fails under the pending row gorlitz_sab:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 500 s
+   figures: period_ns=1.176 setup_slack_ns=0.014997 hold_slack_ns=0.002125
+
+So every slew item passes on final-4, and the electrical row is gone from
+``signoff/pending``. The whole run is in ``signoff_third.rst``.

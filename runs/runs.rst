@@ -589,3 +589,33 @@ not reached or the figure was not measured.
      - drc passed
      - 8,772
      - ``signoff_third.rst``
+   * - eco-3
+     - slew ECO on route-5's result: split of the one net over the slew limit
+     - ECO, detailed route again with no marker (627, 52, 34, 0)
+     - +15.0 (func, SS, extracted)
+     - 0
+     - +2.1 (FF, both modes, extracted)
+     - --
+     - 0
+     - --
+     - ``route_fifth.rst``
+   * - final-4
+     - fill, final report and GDS of eco-3
+     - GDS; ``signoff run --only electrical,slack``: every slew item passes
+     - +15.0 (signoff, partial)
+     - 0
+     - +2.1 (signoff, partial)
+     - --
+     - 0 (router)
+     - --
+     - ``route_fifth.rst``
+   * - signoff-5
+     - ``signoff run --record`` on final-4
+     - stopped after 17 checks; electrical failed only on its stale pending row
+     - +15.0
+     - 0
+     - +2.1
+     - --
+     - --
+     - --
+     - ``signoff_third.rst``

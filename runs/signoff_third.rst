@@ -137,3 +137,24 @@ and the skew over all core sinks runs from the earliest macro to the latest
 register. The lead that R12 asks for is measured against each macro's own
 driving registers; the worst is 2.6 ps, at the data buffer macro
 ``g_data[4]`` against ``merge_data[61]``.
+
+Final-4
+=======
+
+Run final-4 is the GDS after the slew ECO (run eco-3, ``route_fifth.rst``),
+which split the one net over the limit behind 4 BUFx4 cells and routed the
+design again with no marker.
+
+Run signoff-5, the whole run on final-4 with ``--record``, was stopped after
+17 of its checks had ended (lock, placement, size, structure, grid, design,
+bench, crossings, coverage, parasitics, slack, corners, equiv, macros,
+gatesim and lvs passed; electrical failed only on its now stale row). It
+wrote no figures. Its row in ``signoff/pending`` was removed, and run
+signoff-6 started again from the beginning, with ``--record``.
+
+The project's own checks on final-4 (``make -k own-checks scan-shift``)
+read as on final-3, within 0.3 ps: reset-x, utilization (55.89% now),
+vt-mix (15.71% of 62,703 cells), hold-buffers (2.39%) and scan-shift pass;
+clock-tree fails with core skew 92.3 ps with the macro pins (34.1 ps among
+registers) and a macro lead of 2.8 ps at FF. Core insertion is 320.1 ps in
+func and 345.1 ps in shift at SS.

@@ -11,7 +11,7 @@ asynchronous functional clocks plus a scan clock.
 
 ![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*M2 to M9 of the final GDS of run final-3 (`make gds-image`). The supply straps run
+*M2 to M9 of the final GDS of run final-4 (`make gds-image`). The supply straps run
 on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
 stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
@@ -24,21 +24,22 @@ router marker (run route-5, `runs/route_fifth.rst`), and run signoff-4 runs
 
 - Timing is met in both modes at every corner: worst setup +14.7 ps (func, SS),
   worst hold +2.0 ps (FF, into a combiner data buffer macro).
-- Electrical is open: 75 to 77 pins per corner in the mesh transmit channel are
-  over the 0.32 ns slew limit (worst 0.4136 ns at SS), where one BUFx10 drives
-  127 inputs. The estimate at global route read 0.244 ns there, and the ECO's
-  repair does not act on it yet.
+- Electrical failed: 76 pins at SS (75 to 77 per corner) in the mesh transmit
+  channel were over the 0.32 ns slew limit (worst 0.4136 ns), where one BUFx10
+  drives 127 inputs. The estimate at global route had read 0.244 ns there.
 - Its other 26 checks pass, among them static IR drop (1.49% / 1.37%), routing,
   DRC, LVS, crossings, equivalence, gate simulation and the register comparison
   with the RTL. Workload power is 167.6 mW.
-- The verdict line read SIGNOFF FAIL, with slack failed only on the stale row
-  for the old hold miss, which is gone; the slew miss now has its row in
-  `signoff/pending`.
 
-The project's own checks on final-3 pass except the clock trees: core insertion
-meets 350 ps in both modes (320.3 and 345.3 ps at SS), but core skew is 92.5 ps
-with the macro clock pins (34.4 ps among registers), and the worst macro clock
-lead is 2.6 ps at FF against 25 ps.
+Run final-4 is the GDS after the ECO (run eco-3) split that net behind four
+buffers and routed again with no marker. A partial sign-off run on it
+(`--only electrical,slack`) passes every slew item and timing (setup +15.0 ps,
+hold +2.1 ps). The whole run on final-4 (signoff-6) had not ended when this was written.
+
+The project's own checks on final-4 pass except the clock trees: core insertion
+meets 350 ps in both modes (320.1 and 345.1 ps at SS), but core skew is 92.3 ps
+with the macro clock pins (34.1 ps among registers), and the worst macro clock
+lead is 2.8 ps at FF against 25 ps.
 
 ## RTL freeze
 
