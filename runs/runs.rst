@@ -619,3 +619,13 @@ not reached or the figure was not measured.
      - --
      - --
      - ``signoff_third.rst``
+   * - signoff-6
+     - ``signoff run --record`` on final-4
+     - SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - +15.0
+     - 0
+     - +2.1
+     - --
+     - drc passed
+     - 8,772
+     - ``signoff_third.rst``

@@ -59,7 +59,8 @@ Slack
 =====
 
 Worst path of each mode, corner and check, in ns, from the run's reports
-(``runs/worst_paths.rst`` has each path in full):
+(``runs/worst_paths.rst`` now holds those of signoff-6, within 0.6 ps of
+these):
 
 =====  ======  =======  =======
 Mode   Corner  Setup    Hold
@@ -151,6 +152,18 @@ bench, crossings, coverage, parasitics, slack, corners, equiv, macros,
 gatesim and lvs passed; electrical failed only on its now stale row). It
 wrote no figures. Its row in ``signoff/pending`` was removed, and run
 signoff-6 started again from the beginning, with ``--record``.
+
+Run signoff-6 is ``signoff run signoff/gorlitz_sab.toml --record -j 12`` on
+final-4. It took 38 minutes, and every check passed::
+
+   SIGNOFF PASS gorlitz_sab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +15.0 ps (func, SS), hold +2.1 ps (FF, both modes),
+every slew item met, IR drop 1.49% on VDD and 1.37% on VSS, 167.6 mW on the
+workload, 705,000 um of wire, coverage 98.1% of lines and 97.0% of
+branches, mutants 27 of 30 and 18 of 20. The recorded figures are in
+``runs/signoff.csv``, and the worst path of each mode, corner and check in
+``runs/worst_paths.rst`` (``make worst-paths SIGNOFF_RUN=signoff-6``).
 
 The project's own checks on final-4 (``make -k own-checks scan-shift``)
 read as on final-3, within 0.3 ps: reset-x, utilization (55.89% now),

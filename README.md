@@ -17,24 +17,18 @@ stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
 grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 
-The design is **not signed off**. Run final-3 routes the full design with no
-router marker (run route-5, `runs/route_fifth.rst`), and run signoff-4 runs
-`signoff run` on its GDS in both modes at SS, TT and FF
-(`runs/signoff_third.rst`):
+`signoff run` signs the design off: run signoff-6 on the GDS of run final-4 ends
+**SIGNOFF PASS** (28 checks passed; `runs/signoff_third.rst`), in both modes at
+SS, TT and FF. Worst setup is +15.0 ps (func, SS), worst hold +2.1 ps (FF, into a
+combiner data buffer macro), static IR drop 1.49% / 1.37%, and workload power
+167.6 mW.
 
-- Timing is met in both modes at every corner: worst setup +14.7 ps (func, SS),
-  worst hold +2.0 ps (FF, into a combiner data buffer macro).
-- Electrical failed: 76 pins at SS (75 to 77 per corner) in the mesh transmit
-  channel were over the 0.32 ns slew limit (worst 0.4136 ns), where one BUFx10
-  drives 127 inputs. The estimate at global route had read 0.244 ns there.
-- Its other 26 checks pass, among them static IR drop (1.49% / 1.37%), routing,
-  DRC, LVS, crossings, equivalence, gate simulation and the register comparison
-  with the RTL. Workload power is 167.6 mW.
-
-Run final-4 is the GDS after the ECO (run eco-3) split that net behind four
-buffers and routed again with no marker. A partial sign-off run on it
-(`--only electrical,slack`) passes every slew item and timing (setup +15.0 ps,
-hold +2.1 ps). The whole run on final-4 (signoff-6) had not ended when this was written.
+- Run route-5 routes the full design with no router marker
+  (`runs/route_fifth.rst`). The ECO then split the one mesh transmit net that
+  signoff-4 had found over the 0.32 ns slew limit (76 pins, worst 0.4136 ns),
+  and routed again with no marker (run eco-3). Final-4 is its GDS.
+- The project's own clock-tree check is still open (`signoff/pending`): the
+  clock targets below are not all met.
 
 The project's own checks on final-4 pass except the clock trees: core insertion
 meets 350 ps in both modes (320.1 and 345.1 ps at SS), but core skew is 92.3 ps
@@ -63,21 +57,21 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +14.7 ps (func, SS, core reset register into the combiner's merge data) | signoff-4 |
-| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +2.0 ps at FF (combiner merge data into a data buffer macro) | signoff-4 |
-| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,699 cells after routing | synth-names, final-3 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.9% final | final-3 |
-| SLVT share | at most 35% of cells | 15.7% | final-3 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 320.3 ps insertion in func and 345.3 ps in shift at SS, skew 92.5 ps with the macro pins (34.4 ps among registers); link 258.5/272.7 ps and 80.0 ps; ring 161.9/187.3 ps and 3.4 ps; worst macro lead 2.6 ps at FF against 25 ps (core skew and macro lead missed) | final-3 |
-| Hold-buffer area | under 10% of standard-cell area | 2.39% (2,140 buffers) | final-3 |
-| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS, worst at the transmit and receive FIFO macros | signoff-4 |
-| Slew | at most 0.32 ns | 75 to 77 pins over per corner in the mesh transmit channel, worst 0.4136 ns at SS and 0.4458 ns at FF | signoff-4 |
-| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (704,985 um), supply on M5 to M9 | route-5, signoff-4 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +15.0 ps (func, SS, core reset register into the combiner's merge data) | signoff-6 |
+| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +2.1 ps at FF (combiner merge data into a data buffer macro) | signoff-6 |
+| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,703 cells after routing | synth-names, final-4 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.9% final | final-4 |
+| SLVT share | at most 35% of cells | 15.7% | final-4 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 320.1 ps insertion in func and 345.1 ps in shift at SS, skew 92.3 ps with the macro pins (34.1 ps among registers); link 258.2/272.5 ps and 79.3 ps; ring 162.2/187.7 ps and 3.3 ps; worst macro lead 2.8 ps at FF against 25 ps (core skew and macro lead missed) | final-4 |
+| Hold-buffer area | under 10% of standard-cell area | 2.39% (2,140 buffers) | final-4 |
+| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS, worst at the transmit and receive FIFO macros | signoff-6 |
+| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-6 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (705,000 um), supply on M5 to M9 | eco-3, signoff-6 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-4 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-4 |
-| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-3 |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-6 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-6 |
+| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-4 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
