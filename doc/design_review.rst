@@ -148,14 +148,16 @@ First review
        pairs are removed, and hold repair may use slower Vt and HB cells.
      - first clock tree run (hold buffers by class) and the hold-buffer area
        check; ``make clock-tree`` (macro lead at FF, skew with the macro
-       pins at SS, ``runs/cts_fourth.rst``); sign-off hold at FF. The lead
-       and the skew are still missed on final-5: 16 of the 28 core macro
-       clock pins lead by less than 25 ps (``make macro-leads``,
-       ``runs/cts_fifth.rst``), while hold passes sign-off at FF with
-       2.39% of hold buffers. A routed trial with the north row turned
-       over and slower leaves for the early driving flops left 11 pins
-       short but unbalanced the register tree, and was not adopted
-       (``runs/cts_sixth.rst``)
+       pins at SS, ``runs/cts_fourth.rst``); sign-off hold at FF. A
+       routed trial with the north row turned over and slower leaves for
+       the early driving flops unbalanced the register tree and was not
+       adopted (``runs/cts_sixth.rst``). The ECO on the routed design now
+       tunes the clock buffers by threshold voltage
+       (``flow/scripts/clock_eco.tcl``, ``runs/cts_seventh.rst``): on
+       final-6 skew with the macro pins meets 80 ps in every domain and
+       mode (core 77.5 ps at SS), but the lead is still missed: 11 macro
+       clock pins lead by less than 25 ps, the worst by 7.7 ps, while hold
+       passes at FF with 2.39% of hold buffers
    * - R13
      - With synchronous reset on every flop, a core reset alone blanks the
        neighbour's pass-through bus.

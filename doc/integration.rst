@@ -9,8 +9,8 @@ its south edge, the neighbouring I/O bridge on its west and east edges (the
 edge. The ports are in ``interface.rst`` and the design in
 ``specification.rst``.
 
-The figures below come from the routed run final-5 and its sign-off run
-signoff-7 (``runs/signoff_fourth.rst``), unless they name another run.
+The figures below come from the routed run final-6 and its sign-off run
+signoff-8 (``runs/cts_seventh.rst``), unless they name another run.
 
 Pins
 ====
@@ -46,17 +46,17 @@ Clock       Period    Insertion target   Skew target   Register latency at SS / 
 core_clk    1.176 ns  350 ps or less     80 ps         286 to 320 / 177 to 204
 link_clk    1.000 ns  350 ps or less     80 ps         251 to 258 / 149 to 155
 ring_clk    10 ns     350 ps or less     80 ps         159 to 162 / 96 to 99
-scan_clk    10 ns     350 ps or less     80 ps         core 311 to 345 / 195 to 223;
-                                                       link 265 to 273 / 161 to 167;
+scan_clk    10 ns     350 ps or less     80 ps         core 311 to 345 / 195 to 222;
+                                                       link 265 to 272 / 161 to 167;
                                                        ring 184 to 188 / 114 to 117
 ==========  ========  =================  ============  ================================
 
-The latencies are those of run final-5 (``make clock-tree`` on the routed
-database with extracted parasitics, ``runs/signoff_fourth.rst``), from the
+The latencies are those of run final-6 (``make clock-tree`` on the routed
+database with extracted parasitics, ``runs/cts_seventh.rst``), from the
 clock input to the clock pins of the block's registers. The SRAM macro clock
-pins come earlier by design: 228 to 283 ps at SS in the core domain and 179
-to 214 ps in the link domain. Core skew with the macro pins is 92.3 ps, over
-the 80 ps target. The Liberty views carry the block's latency at each corner. Balance the
+pins come earlier by design: 243 to 268 ps at SS in the core domain and 181
+to 214 ps in the link domain. Skew with the macro pins is 77.5 ps in the
+core domain and 76.9 ps in the link domain, within the 80 ps target. The Liberty views carry the block's latency at each corner. Balance the
 top's tree against the view of the same corner, because each view is written
 in a session with only its own corner loaded.
 
@@ -172,7 +172,7 @@ SDC. The models carry the clock tree latency as OpenSTA measures it
 (``min_clock_tree_path``, ``max_clock_tree_path``); the register latencies
 in the table above are the project's own clock tree check.
 
-The hold-buffer area of final-5 is 210.0 um2 in 2,140 buffers, 2.39% of the
+The hold-buffer area of final-6 is 210.0 um2 in 2,140 buffers, 2.39% of the
 8,772.5 um2 of standard cells, against the limit of 10%.
 
 IR drop
@@ -180,7 +180,7 @@ IR drop
 
 The block takes its own static drop from the specification's 2.5% per rail,
 measured from its M9 supply pins with 2 mW per active macro. Sign-off run
-signoff-7 measured 1.49% on VDD and 1.37% on VSS, worst at the transmit and
+signoff-8 measured 1.49% on VDD and 1.37% on VSS, worst at the transmit and
 receive FIFO macros. Static drops of
 the levels of a hierarchy add: the drop that the top's grid puts between the
 bumps and the block's M9 pins comes on top of the block's own. If your chip

@@ -986,6 +986,16 @@ delay cells at the mouth make a chain arrive later at SS for the same lead at
 FF. ``scan_clk`` enters the west edge level with the core mux and drives the
 core mux from a buffer of its own.
 
+The trees are built against placement estimates, so the routed arrivals are
+tuned once more in the ECO on the routed design (``flow/scripts/clock_eco.tcl``),
+by threshold voltage alone: the SL, L and R flavours of a buffer have the same
+pins and obstructions, so no wire moves. A macro chain below its domain's
+skew floor at SS gets a slower feed or tap buffer; a chain short of its lead
+gets a faster one while it stays above the floor; and the leaf buffers over
+the early flops that drive such a macro get slower, as long as no sink
+becomes later than its domain's latest sink at either corner. Setup at SS
+keeps at least 8 ps throughout, and the hold repair of each mode follows.
+
 Clock tree and scan
 -------------------
 

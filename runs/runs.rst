@@ -769,3 +769,83 @@ not reached or the figure was not measured.
      - --
      - --
      - ``cts_sixth.rst``
+   * - clock-1
+     - trial of the routed clock tuning on final-5's database: each early leaf over a short pin as slow as the limits allow
+     - 358 cells changed; core skew 78.5 ps, link 76.9 ps; 10 macro pins short, worst lead 7.7 ps
+     - +28.2
+     - 0
+     - +3.0 (FF)
+     - --
+     - --
+     - 8,772
+     - ``cts_seventh.rst``
+   * - clock-2
+     - trial: the moves of a pin that stays short undone
+     - 38 cells changed; core skew 78.5 ps; 10 pins short, worst lead 3.8 ps
+     - +15.0
+     - 0
+     - --
+     - --
+     - --
+     - 8,772
+     - ``cts_seventh.rst``
+   * - clock-3
+     - trial: a leaf stops once its driving flops are late enough; short pins keep what they gained
+     - 205 cells changed; clock tree check: insertion and skew pass in every domain and mode (core 78.4 ps, link 76.9 ps), lead 7.7 ps at ``g_data[4]``, 10 pins short
+     - +20.5
+     - 0
+     - +3.0 (FF)
+     - --
+     - --
+     - 8,772
+     - ``cts_seventh.rst``
+   * - route-7
+     - final-5's scripts from the floorplan again (the tree step's databases byte for byte those of final-5)
+     - detailed route, no marker (83 min, 704,985 um), the same violation counts per iteration as route-5
+     - +14.7
+     - 0
+     - --
+     - 0
+     - 0
+     - 8,772
+     - ``cts_seventh.rst``
+   * - eco-5
+     - the ECO with the clock tuning by threshold voltage (``clock_eco.tcl``), then the shift session's slew split and route
+     - 210 clock buffers changed flavour; routed again, no marker (44 min); func needed no repair; core skew 77.6 ps, 11 pins short, worst lead 7.5 ps (step's own figures)
+     - +20.5
+     - 0
+     - +3.0
+     - --
+     - 0
+     - 8,772
+     - ``cts_seventh.rst``
+   * - final-6
+     - fill, final report and GDS of eco-5
+     - GDS; own checks pass but the clock tree's macro lead (7.7 ps, 11 pins short); insertion and skew pass in every domain and mode (core 77.5 ps)
+     - +20.5
+     - 0
+     - +3.0
+     - --
+     - 0
+     - 8,772
+     - ``cts_seventh.rst``
+   * - views-3
+     - ``make views`` on final-6
+     - views written; views check passes
+     - +20.5
+     - 0
+     - +3.0
+     - --
+     - --
+     - 8,772
+     - ``cts_seventh.rst``
+   * - signoff-8
+     - ``signoff run --record -j 12`` on final-6
+     - SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - +20.5
+     - 0
+     - +3.0
+     - --
+     - drc passed
+     - 8,772
+     - ``cts_seventh.rst``

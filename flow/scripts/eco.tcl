@@ -1,13 +1,14 @@
 # Gorlitz-SAB ECO on the routed design, each sign-off mode in turn
 
-# The ECO reads the router's result (ECO_INPUT), repairs slew, capacitance
-# and hold at the fast corner in shift mode and then in func mode, and
-# writes ECO_OUTPUT. Each
-# step runs in an OpenROAD session of its own:
+# The ECO reads the router's result (ECO_INPUT), tunes the clock trees by
+# threshold voltage (clock_eco.tcl), repairs slew, capacitance and hold at
+# the fast corner in shift mode and then in func mode, and writes
+# ECO_OUTPUT. Each step runs in an OpenROAD session of its own:
 #
 #   extract   RC extraction of a database to SPEF, with the platform's via
 #             resistances. Extraction drops the router's patches from the
 #             database, so it never shares a session with a write_db.
+#   clock     the clock tuning of clock_eco.tcl, both corners in func mode.
 #   repair    one mode at one corner: the corner's libraries only, read_db,
 #             read_spef, then the mode's sign-off SDC, as a sign-off timing
 #             session loads them. With both corners loaded, or with the SDC
@@ -70,7 +71,15 @@ if {![info exists ::env(ECO_SESSION)]} {
   set lines [run_session ECO_SESSION report ECO_DB $input ECO_SPEF $spef ECO_MODE func ECO_CORNER slow]
   set setup_before [slack_line $lines {^eco: func\s+slow\s+report\s+setup WNS\s+(\S+)}]
 
+  # clock tuning by threshold voltage (clock_eco.tcl): no wire changes, so
+  # the extracted parasitics stay those of the input
   set db $input
+  set tuned ${work}_clock.odb
+  file delete $tuned
+  run_session ECO_SESSION clock ECO_DB $db ECO_SPEF $spef ECO_RESULT $tuned
+  if {[file exists $tuned]} {
+    set db $tuned
+  }
   set step 0
   foreach mode {shift func} {
     incr step
@@ -146,6 +155,12 @@ if {$session eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
   puts "eco: extracted [file tail $::env(ECO_DB)] with $vias via resistances"
+  exit
+}
+
+# clock tuning, with both corners loaded as the clock tree check loads them
+if {$session eq "clock"} {
+  source $root/flow/scripts/clock_eco.tcl
   exit
 }
 

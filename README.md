@@ -11,43 +11,48 @@ asynchronous functional clocks plus a scan clock.
 
 ![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*M2 to M9 of the final GDS of run final-5 (`make gds-image`). The supply straps run
+*M2 to M9 of the final GDS of run final-6 (`make gds-image`). The supply straps run
 on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
 stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
 grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 
-`signoff run` signs the design off: run signoff-7 on the GDS of run final-5 ends
-**SIGNOFF PASS** (28 checks passed; `runs/signoff_fourth.rst`), in both modes at
-SS, TT and FF. Worst setup is +15.0 ps (func, SS), worst hold +2.1 ps (FF, into a
-combiner data buffer macro), static IR drop 1.49% / 1.37%, and workload power
-167.6 mW.
+`signoff run` signs the design off: run signoff-8 on the GDS of run final-6 ends
+**SIGNOFF PASS** (28 checks passed; `runs/cts_seventh.rst`), in both modes at
+SS, TT and FF. Worst setup is +20.5 ps (func, SS), worst hold +3.0 ps (FF, the scan
+path from a mesh receive buffer flop into an input flit register), static IR drop 1.49% / 1.37%, and workload
+power 167.1 mW.
 
 - Run route-5 routes the full design with no router marker
   (`runs/route_fifth.rst`). The ECO then split the one mesh transmit net that
   signoff-4 had found over the 0.32 ns slew limit (76 pins, worst 0.4136 ns),
   and routed again with no marker (run eco-3, final-4, signoff-6). Run eco-4
-  repeated it with the clock nets beside the new cells left routed; final-5 is
-  its GDS, with the same slack to 0.1 ps.
+  repeated it with the clock nets beside the new cells left routed (final-5,
+  signoff-7). Run route-7 rebuilt that route from the committed scripts with
+  the same result, and eco-5 added the clock tuning below; final-6 is its GDS.
 - The hand-off views (GDS, LEF, netlist, SPEF, SDC of both modes, a Liberty
   model of each mode at SS and FF, and the hold-buffer area) are built by
   `make views` and pass their check (`doc/integration.rst`).
-- The project's own clock-tree check is still open (`signoff/pending`): the
-  clock targets below are not all met.
+- The ECO on the routed design first tunes the clock trees by threshold
+  voltage alone (`flow/scripts/clock_eco.tcl`, run eco-5,
+  `runs/cts_seventh.rst`): the SL, L and R flavours of a buffer share their
+  pins and obstructions, so 210 clock buffers changed flavour without moving
+  a wire. Core skew with the macro clock pins went from 92.3 ps (final-5) to
+  77.5 ps, and the worst macro clock lead from 2.8 to 7.7 ps at FF.
+- The project's own clock-tree check is still open (`signoff/pending`), on
+  the macro clock lead alone.
 
-The project's own checks on final-5 pass except the clock trees: core insertion
-meets 350 ps in both modes (320.1 and 345.1 ps at SS), but core skew is 92.3 ps
-with the macro clock pins (34.1 ps among registers), and the worst macro clock
-lead is 2.8 ps at FF against 25 ps. 16 of the 28 core macro clock pins lead
-their flops by less than 25 ps; `runs/cts_fifth.rst` shows why the data buffer
-and tracker macros, 90 to 130 um of wire from the core clock root, cannot meet
-the lead and the skew together with the present floorplan. A routed trial
-(runs place-7 to route-6, `runs/cts_sixth.rst`) turned the north macro row
-over, routed the clock nets above the leaves on M6 and M7, estimated clock wires
-as M6 and clocked the early driving flops from slower leaf buffers. It left 11
-pins short instead of 16, but the register tree came out unbalanced (core skew
-98.2 ps, shift insertion 356.4 ps, worst lead 0.5 ps), so it was not adopted and
-the scripts stay those of final-5.
+The project's own checks on final-6 pass except the clock trees' macro lead.
+Insertion and skew meet their limits in every domain and mode (core 320.0 and
+345.0 ps at SS in func and shift, skew 77.5 ps with the macro clock pins), but
+11 macro clock pins (10 core, 1 link) lead their earliest driving flop by less
+than 25 ps at FF, the worst by 7.7 ps. The chains of the far data buffer and
+tracker macros are bound by their 130 um of wire from the core trunk, and their
+SL buffers cannot get faster; the flops that drive them can get later only until
+they meet the domain's latest register (`runs/cts_fifth.rst`,
+`runs/cts_seventh.rst`). A routed trial that changed the tree step instead
+(runs place-7 to route-6, `runs/cts_sixth.rst`) unbalanced the register tree
+and was not adopted.
 
 ## RTL freeze
 
@@ -71,22 +76,22 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +15.0 ps (func, SS, core reset register into the combiner's merge data) | signoff-7 |
-| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +2.1 ps at FF (combiner merge data into a data buffer macro) | signoff-7 |
-| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,703 cells after routing | synth-names, final-5 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.9% final | final-5 |
-| SLVT share | at most 35% of cells | 15.7% | final-5 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 320.1 ps insertion in func and 345.1 ps in shift at SS, skew 92.3 ps with the macro pins (34.1 ps among registers); link 258.2/272.5 ps and 79.3 ps; ring 162.2/187.7 ps and 3.3 ps; worst macro lead 2.8 ps at FF against 25 ps (core skew and macro lead missed) | final-5 |
-| Hold-buffer area | under 10% of standard-cell area | 2.39% (2,140 buffers) | final-5 |
-| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS, worst at the transmit and receive FIFO macros | signoff-7 |
-| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-7 |
-| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (704,999 um), supply on M5 to M9 | eco-4, signoff-7 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +20.5 ps (func, SS, core reset register into the combiner's merge data) | signoff-8 |
+| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +3.0 ps at FF (scan path from a mesh receive buffer flop into an input flit register) | signoff-8 |
+| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,703 cells after routing | synth-names, final-6 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.9% final | final-6 |
+| SLVT share | at most 35% of cells | 15.4% | final-6 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 320.0 ps insertion in func and 345.0 ps in shift at SS, skew 77.5 ps with the macro pins (34.2 ps among registers); link 258.0/272.2 ps and 76.9 ps; ring 162.2/187.7 ps and 3.3 ps; worst macro lead 7.7 ps at FF against 25 ps, 11 pins short (macro lead missed) | final-6 |
+| Hold-buffer area | under 10% of standard-cell area | 2.39% (2,140 buffers) | final-6 |
+| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS, worst at the transmit and receive FIFO macros | signoff-8 |
+| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-8 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (704,999 um), supply on M5 to M9 | eco-5, signoff-8 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-7 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-7 |
-| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-2 |
-| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-5 |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
+| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-3 |
+| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-6 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
@@ -105,7 +110,7 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 | `make route`, `make final` | Detailed route; then the ECO, fill, the final report with extraction, and the GDS | about 110 minutes; 30 minutes or more |
 | `make signoff` | Every stage to GDS, then `signoff run`, the project's own checks and the hand-off views | about 4 hours to the GDS, then the sign-off run (about 40 minutes) |
 | `make views` | The hand-off views in `build/views/base`: GDS, LEF, netlist, SPEF, each mode's SDC, a Liberty model of each mode at SS and FF (each written with only its own corner loaded) and the hold-buffer area; then their check (`flow/checks/views.py`). `make views-test` shows the check failing on bad copies | about 12 minutes after the GDS |
-| `make eco` | ECO on the routed design, now part of `make final`: each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`). With nothing to repair it passes the router's result through | about 20 minutes with nothing to repair |
+| `make eco` | ECO on the routed design, now part of `make final`: the clock trees tuned by threshold voltage (`flow/scripts/clock_eco.tcl`, `runs/cts_seventh.rst`); then each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`) | 74 minutes in run eco-5, 44 of them in the detailed route |
 | `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
 | `make grt-report`, `make placement-report`, `make layout-image`, `make gds-image`, `make worst-paths`, `make macro-leads` | Slack per mode and corner at global route with the congestion picture, slack after placement, the placed and final layout pictures, the worst paths of the last sign-off run (`runs/worst_paths.rst`, `SIGNOFF_RUN=`), and each macro clock pin's arrivals, lead and clock chain (`runs/cts_fifth.rst`) | minutes each |
 
