@@ -1,6 +1,6 @@
-===========================================================================
+============================================================================
 Seventh clock tree record: the routed clock trees tuned by threshold voltage
-===========================================================================
+============================================================================
 
 On final-5 the project's clock tree check failed on the core domain: skew
 with the macro clock pins was 92.3 ps against 80 ps, and 17 macro clock
@@ -83,21 +83,25 @@ Each trial read final-5's ``6_final.odb`` and ``6_final.spef`` and wrote a
 database of its own; none changed final-5. Figures from the step's own
 summary lines:
 
-======== ================================================  =======  ==========  ===========  ===========  =========
-Run      Version                                           Cells    Core skew   Link skew    Pins short   Setup SS
-======== ================================================  =======  ==========  ===========  ===========  =========
-final-5  (before)                                          --       92.3        79.3         17, 2.8      +15.0
-clock-1  every early leaf as slow as the limits allow      358      78.5        76.9         10, 7.7      +28.2
-clock-2  moves of a pin that stays short undone            38       78.5        76.9         10, 3.8      +15.0
-clock-3  leaves stop once their flops are late enough      205      78.4        76.9         10, 7.7      +20.5
-======== ================================================  =======  ==========  ===========  ===========  =========
+======== ================================================  ==========  ==========  ===========  ===========  =========
+Run      Version                                           Cells       Core skew   Link skew    Pins short   Setup SS
+======== ================================================  ==========  ==========  ===========  ===========  =========
+final-5  (before)                                          --          92.3        79.3         17, 2.8      +15.0
+clock-1  each early leaf as slow as the limits allow       205 (358)   78.5        76.9         10, 7.7      +28.2
+clock-2  moves of a pin that stays short undone            38          78.5        76.9         10, 3.8      +15.0
+clock-3  leaves stop once their flops are late enough      205 (341)   78.4        76.9         10, 7.7      +20.5
+======== ================================================  ==========  ==========  ===========  ===========  =========
 
 Skew is at SS in ps; "pins short" is the number of macro clock pins under
-25 ps and the worst lead in ps. Clock-1 changed 346 leaves, most of them
-for the far pins that no leaf move can bring to 25 ps. Clock-2 undid those
-and kept the count, but left ``g_data[4]`` at 3.8 ps. Clock-3 keeps what a
-short pin gains, which is hold margin at its inputs, and changes 205 cells.
-It is the version in the flow.
+25 ps and the worst lead in ps; cells are those changed, with the flavour
+steps in brackets (a cell from SL to R takes two). Clock-1 printed the
+steps as its count; the cells are counted here from its move lines. Most
+of its steps were for the far pins that no leaf move brings to 25 ps.
+Clock-2 undid the moves of every pin that stayed short (446 steps made,
+38 cells left changed) and kept the count of short pins, but left ``g_data[4]``
+at 3.8 ps. Clock-3 stops a leaf once its driving flops are late enough
+and keeps what a short pin gains, which is hold margin at its inputs. It
+is the version in the flow.
 
 On clock-3's database, in one-corner sessions of the ECO's report (mode's
 SDC, SPEF of final-5): func setup +20.5 ps at SS, hold +3.0 ps at FF in
@@ -168,7 +172,8 @@ result. Its own lines:
    clock eco: after  11 macro clock pins lead by less than 25 ps, the worst by 7.5 ps (...g_data\[4\]...); setup 20.1 ps at slow
    clock eco: wrote 5_4_eco_clock.odb with 210 cells changed
 
-It changed 210 cells: 8 floor and 6 chain steps on 12 feed and tap buffers
+Its round lines count flavour steps (a leaf that goes from SL to R takes
+two), the last line cells. It changed 210 cells: 8 floor and 6 chain steps on 12 feed and tap buffers
 of 11 chains, and 198 leaf buffers. The whole ECO took 74 minutes. The
 shift session then split the one mesh
 transmit net as in eco-4 (hold at FF was met, +3.0 ps), routed again with

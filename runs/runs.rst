@@ -771,7 +771,7 @@ not reached or the figure was not measured.
      - ``cts_sixth.rst``
    * - clock-1
      - trial of the routed clock tuning on final-5's database: each early leaf over a short pin as slow as the limits allow
-     - 358 cells changed; core skew 78.5 ps, link 76.9 ps; 10 macro pins short, worst lead 7.7 ps
+     - 205 cells changed in 358 flavour steps; core skew 78.5 ps, link 76.9 ps; 10 macro pins short, worst lead 7.7 ps
      - +28.2
      - 0
      - +3.0 (FF)
@@ -791,7 +791,7 @@ not reached or the figure was not measured.
      - ``cts_seventh.rst``
    * - clock-3
      - trial: a leaf stops once its driving flops are late enough; short pins keep what they gained
-     - 205 cells changed; clock tree check: insertion and skew pass in every domain and mode (core 78.4 ps, link 76.9 ps), lead 7.7 ps at ``g_data[4]``, 10 pins short
+     - 205 cells changed in 341 flavour steps; clock tree check: insertion and skew pass in every domain and mode (core 78.4 ps, link 76.9 ps), lead 7.7 ps at ``g_data[4]``, 10 pins short
      - +20.5
      - 0
      - +3.0 (FF)
