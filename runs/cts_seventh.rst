@@ -147,6 +147,24 @@ takes a shorter or stronger feed wire (a repeater or a wider M6/M7 wire on
 the 130 um from the trunk, or the tap buffer inside the pin channel), that
 is, a new tree step and route.
 
+Larger cells do not close it either. A what-if session on final-6 (its
+database and SPEF, the wires kept as they are, which a real resize would
+move a little) swapped the feed and tap buffers of ``g_data[4]`` and
+``g_data[6]``, in ps at FF / SS:
+
+=============================  ===============  ===============
+Feed, tap                      ``g_data[4]``    ``g_data[6]``
+=============================  ===============  ===============
+BUFx12, BUFx12 (final-6)       179.8 / 267.5    176.3 / 265.2
+BUFx24, BUFx12                 179.5 / 264.8    176.1 / 263.0
+BUFx12, BUFx24                 181.4 / 267.3    178.0 / 265.1
+BUFx24, BUFx24                 181.1 / 264.4    177.8 / 262.9
+BUFx16f, BUFx16f               173.2 / 254.0    170.1 / 252.6
+=============================  ===============  ===============
+
+All SL. The best, ``BUFx16f`` for both, gains 6.6 ps at FF, where
+``g_data[4]`` needs 17.3 ps (its earliest driving flop is at 187.5 ps).
+
 Run route-7, eco-5 and final-6
 ==============================
 
