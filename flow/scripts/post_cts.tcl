@@ -103,9 +103,25 @@ foreach entry $::clock_macro_pins {
     set trunk_net [odb::dbNet_create $block clock_trunk_${domain}_net]
     $trunk_net setSigType CLOCK
     [$trunk findITerm Y] connect $trunk_net
-    dict set ::tap_starts $root [list $domain $trunk_net [$trunk findITerm Y]]
+    set starts [list [list $domain $trunk_net [$trunk findITerm Y]]]
+
+    # Give the far taps a copy of the core mux as a start point of its
+    # own, which skips the mux's load and the trunk stage. Hung on the mux
+    # output itself, the feeds made every core register later (run cts-16).
+    set early [odb::dbInst_create $block [$mux getMaster] clock_early.u_core_mux.u_cell]
+    lassign [$mux getLocation] mux_x mux_y
+    $early setLocation [expr {$mux_x + 2 * $::tap_dbu}] $mux_y
+    $early setPlacementStatus PLACED
+    foreach input {A1 A2 B1 B2} {
+      [$early findITerm $input] connect [[$mux findITerm $input] getNet]
+    }
+    set early_net [odb::dbNet_create $block clock_early_${domain}_net]
+    $early_net setSigType CLOCK
+    [$early findITerm Y] connect $early_net
+    lappend starts [list $domain $early_net [$early findITerm Y]]
+    dict set ::tap_starts $root $starts
   } else {
-    dict set ::tap_starts $root [list $domain $root_net [$mux findITerm Y]]
+    dict set ::tap_starts $root [list [list $domain $root_net [$mux findITerm Y]]]
   }
 }
 estimate_parasitics -placement
@@ -115,8 +131,8 @@ sta::worst_slack_cmd max
 # at the slow corner.
 proc tap_walk {} {
   set ::tap_trees [dict create]
-  foreach {root start} $::tap_starts {
-    lassign $start domain start_net start_iterm
+  foreach {root starts} $::tap_starts {
+    set domain [lindex $starts 0 0]
     set clock ${domain}_clk
     set latest 0.0
     set queue [list [$::tap_block findNet $root]]
@@ -141,14 +157,19 @@ proc tap_walk {} {
         }
       }
     }
-    set pin [tap_pin $start_iterm]
-    set point [list $start_net [tap_arrival $pin $clock $::tap_fast] [tap_arrival $pin $clock $::tap_slow] {*}[tap_point $start_iterm]]
-    if {[lindex $point 1] eq "" || [lindex $point 2] eq ""} {
-      error "clock plan: no $clock arrival at [get_full_name $pin]"
+    set points {}
+    foreach start $starts {
+      lassign $start domain start_net start_iterm
+      set pin [tap_pin $start_iterm]
+      set point [list $start_net [tap_arrival $pin $clock $::tap_fast] [tap_arrival $pin $clock $::tap_slow] {*}[tap_point $start_iterm]]
+      if {[lindex $point 1] eq "" || [lindex $point 2] eq ""} {
+        error "clock plan: no $clock arrival at [get_full_name $pin]"
+      }
+      lappend points $point
+      puts [format "clock plan: %s taps start at %s: %.1f ps fast, %.1f ps slow, latest register %.1f ps slow" \
+        $domain [$start_net getName] [lindex $point 1] [lindex $point 2] $latest]
     }
-    dict set ::tap_trees $root [list $clock [list $point] $latest]
-    puts [format "clock plan: %s taps start at %.1f ps fast, %.1f ps slow, latest register %.1f ps slow" \
-      $domain [lindex $point 1] [lindex $point 2] $latest]
+    dict set ::tap_trees $root [list $clock $points $latest]
   }
 }
 tap_walk
@@ -250,7 +271,7 @@ foreach entry $::clock_macro_pins {
     error "clock plan: no flop drives $macro on its $pin side"
   }
   set clock_iterm [$inst findITerm $pin]
-  lappend taps [dict create macro $macro pin $pin root $root clock $clock launch $launch index [llength $taps] \
+  lappend taps [dict create macro $macro pin $pin root $root clock $clock launch $launch index [llength $taps] start 0 \
     scale_fast {chain 1.0 direct 1.0} scale_slow {chain 1.0 direct 1.0} pin_point [tap_point $clock_iterm] mouth [tap_mouth $inst $clock_iterm]]
   incr count
 }
@@ -341,6 +362,8 @@ proc tap_estimate {tap option point} {
 # lead and the skew target.
 proc tap_choose {tap} {
   lassign [dict get $::tap_trees [dict get $tap root]] clock points latest
+  set start [dict get $tap start]
+  set points [lrange $points $start $start]
   set floor [expr {$latest - $::tap_skew_target}]
   set best ""
   foreach option $::tap_options {
@@ -383,15 +406,11 @@ proc tap_measure {tap} {
 # Choose, measure, and choose again with each chain's estimate scaled to
 # what was measured. The points' arrivals are measured again each round,
 # since the taps load the tree.
-set chosen {}
-foreach tap $taps {
-  lappend chosen [tap_choose $tap]
-}
-for {set round 1} {$round <= 3} {incr round} {
+proc tap_round {round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set measured {}
-  foreach tap $chosen {
+  foreach tap $::chosen {
     lassign [tap_measure $tap] lead fast slow
     lassign [tap_estimate $tap [dict get $tap option] [dict get $tap point]] length delay_fast delay_slow
     set start [get_pins "clock_tap_[dict get $tap index]_feed/A"]
@@ -402,14 +421,47 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set tap scale_slow $kind [expr {max(0.5, ($slow - $start_slow) / $delay_slow * [dict get $tap scale_slow $kind])}]
     puts [format "clock plan: round %d %s/%s lead %.1f slow %.1f chain %.1f / %.1f ps, estimated %.1f / %.1f" $round \
       [dict get $tap macro] [dict get $tap pin] $lead $slow [expr {$fast - $start_fast}] [expr {$slow - $start_slow}] $delay_fast $delay_slow]
-    lappend measured $tap
+    lappend measured [dict set tap lead $lead]
   }
   tap_walk
-  set chosen {}
+  set ::chosen {}
   foreach tap $measured {
-    lappend chosen [tap_choose $tap]
+    lappend ::chosen [tap_choose $tap]
   }
-  puts "clock plan: round $round chose [llength $chosen] taps again"
+  puts "clock plan: round $round chose [llength $::chosen] taps again"
+}
+
+set ::chosen {}
+foreach tap $taps {
+  lappend ::chosen [tap_choose $tap]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  tap_round $round
+}
+
+# Move the chains still short of the lead target onto the mux copy, the
+# worst first and at most eight, since every feed on it loads the copy.
+# With eight it started 7 ps later at the fast corner than with four.
+set short {}
+foreach tap $::chosen {
+  set points [lindex [dict get $::tap_trees [dict get $tap root]] 1]
+  if {[llength $points] > 1 && [dict get $tap lead] < $::tap_lead_target} {
+    lappend short [list [dict get $tap lead] [dict get $tap index]]
+  }
+}
+set early [lmap entry [lrange [lsort -real -index 0 $short] 0 7] {lindex $entry 1}]
+set moved {}
+foreach tap $::chosen {
+  if {[dict get $tap index] in $early} {
+    dict set tap start 1
+    set tap [tap_choose $tap]
+    puts "clock plan: [dict get $tap macro]/[dict get $tap pin] starts at the mux copy, lead [format %.1f [dict get $tap lead]] ps"
+  }
+  lappend moved $tap
+}
+set ::chosen $moved
+for {set round 4} {$round <= 6} {incr round} {
+  tap_round $round
 }
 puts "clock plan: $count macro clock taps"
 
@@ -426,7 +478,7 @@ sta::worst_slack_cmd max
 # report each tap
 tap_walk
 puts [format "clock plan: %-64s %-8s %-6s %-20s %9s %9s %9s" "macro clock pin" clock option "delay cell" "lead fast" "slow" "floor"]
-foreach tap $chosen {
+foreach tap $::chosen {
   lassign [tap_measure $tap] lead fast slow
   lassign [dict get $::tap_trees [dict get $tap root]] clock points latest
   lassign [dict get $tap option] vt delay_cell
