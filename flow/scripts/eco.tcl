@@ -84,7 +84,7 @@ if {![info exists ::env(ECO_SESSION)]} {
   foreach mode {shift func} {
     incr step
     set next ${work}_$step.odb
-    # Run the repair again, up to three times, with the wires of each pin
+    # Run the repair again, up to six times, with the wires of each pin
     # that the router found no access point for cleared too.
     file delete $next
     set pins {}
@@ -100,7 +100,7 @@ if {![info exists ::env(ECO_SESSION)]} {
       if {!$failed} {
         break
       }
-      if {[llength $found] == 0 || $attempt == 3} {
+      if {[llength $found] == 0 || $attempt == 6} {
         error $message
       }
       set pins [lsort -unique [concat $pins $found]]
