@@ -165,7 +165,12 @@ First review
        adopted (run grt-17, ``runs/cts_eighth.rst``). A what-if on the
        rebuilt final-6 shows that later driving flops could close 7 of the
        11 short pins but not the 4 worst, whose drivers would pass the
-       core's latest register (``runs/signoff_fifth.rst``)
+       core's latest register (``runs/signoff_fifth.rst``). The tree step
+       now starts the eight chains most short of lead at a copy of the core
+       clock mux, which skips the mux's load and the trunk stage
+       (``flow/scripts/post_cts.tcl``, ``runs/cts_ninth.rst``): on final-8
+       8 macro clock pins lead by less than 25 ps (7 core, 1 link), the
+       worst by 16.0 ps, and the lead is still missed
    * - R13
      - With synchronous reset on every flop, a core reset alone blanks the
        neighbour's pass-through bus.

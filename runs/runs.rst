@@ -929,3 +929,103 @@ not reached or the figure was not measured.
      - drc passed
      - 8,772
      - ``signoff_fifth.rst``
+   * - cts-20
+     - trial: a copy of the core clock mux as a second start point that every macro clock chain may choose (``post_cts.tcl``)
+     - tree step and repair, then stopped in global route: most chains took the copy, which started at 96.1 ps at FF against the trunk's 94.2 ps; 19 core macro clock pins short at the tree step, worst -11.2 ps; not adopted
+     - +20.5
+     - 0
+     - +9.4
+     - --
+     - --
+     - --
+     - ``cts_ninth.rst``
+   * - cts-21
+     - the eight chains most short of lead after three rounds from the trunk move to the copy of the core clock mux (commit 8946c11)
+     - tree step and repair: the copy starts at 78.9 ps at FF; 10 core macro clock pins short at the tree step, worst 10.3 ps (15 and 3.4 ps for the baseline rebuild)
+     - +20.5
+     - 0
+     - +9.3
+     - --
+     - --
+     - --
+     - ``cts_ninth.rst``
+   * - grt-18
+     - global route of cts-21
+     - global route, repair and hold repair: 820,761 um; 3 macro clock pins under 25 ps with global-route parasitics (11 for the baseline rebuild), worst 9.5 ps
+     - +6.6
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - ``cts_ninth.rst``
+   * - grt-19
+     - trial: up to twelve chains on the copy (separate work tree, six threads)
+     - global route, repair and hold repair: 5 macro clock pins under 25 ps with global-route parasitics, worst 9.3 ps; far trackers 23.1 and 28.4 ps against 44.7 and 37.2 ps; not adopted
+     - +8.2
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - ``cts_ninth.rst``
+   * - route-9
+     - detailed route of grt-18 (``make signoff``, 8 threads)
+     - detailed route, no marker after eleven passes (38 min, 24.8 GB), 703,911 um
+     - +24.2
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - ``cts_ninth.rst``
+   * - eco-9
+     - the ECO on route-9; the shift session's route stopped on a scan pin with no access point (DRT-1231) three times, the limit then, and the ECO failed; with up to six runs (``eco.tcl``) the fourth routed
+     - no marker (80 min); core skew 78.3 ps, 8 macro clock pins short, worst lead 16.2 ps (clock tuning's own figures)
+     - +30.1
+     - 0
+     - +2.9
+     - --
+     - 0
+     - --
+     - ``cts_ninth.rst``
+   * - final-8
+     - fill, final report and GDS of eco-9
+     - GDS; own checks pass but the clock tree's macro lead (16.0 ps, 8 pins short: 7 core, 1 link); core insertion 325.1 ps in func and 341.7 ps in shift at SS, skew 78.1 ps; SLVT 15.55%; hold buffers 2.24%
+     - +30.1
+     - 0
+     - +2.9
+     - --
+     - 0
+     - 8,759
+     - ``cts_ninth.rst``
+   * - views-5
+     - ``make views`` on final-8
+     - views written; views check passes
+     - +30.1
+     - 0
+     - +2.9
+     - --
+     - --
+     - 8,759
+     - ``cts_ninth.rst``
+   * - signoff-10
+     - ``signoff run`` on final-8 (in ``make signoff``)
+     - SIGNOFF PASS: 29 passed, record within 2% of signoff-8's figures; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +30.1
+     - 0
+     - +2.9
+     - --
+     - drc passed
+     - 8,759
+     - ``cts_ninth.rst``
+   * - signoff-11
+     - ``signoff run --record`` on final-8, which wrote ``runs/signoff.csv``
+     - SIGNOFF PASS: 28 passed (record not applicable to the run that writes it), the figures of signoff-10
+     - +30.1
+     - 0
+     - +2.9
+     - --
+     - drc passed
+     - 8,759
+     - ``cts_ninth.rst``

@@ -11,17 +11,17 @@ asynchronous functional clocks plus a scan clock.
 
 ![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*M2 to M9 of the final GDS of run final-6 (`make gds-image`). The supply straps run
+*M2 to M9 of the final GDS of run final-8 (`make gds-image`). The supply straps run
 on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
 stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
 grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 
-`signoff run` signs the design off: run signoff-8 on the GDS of run final-6 ends
-**SIGNOFF PASS** (28 checks passed; `runs/cts_seventh.rst`), in both modes at
-SS, TT and FF. Worst setup is +20.5 ps (func, SS), worst hold +3.0 ps (FF, the scan
-path from a mesh receive buffer flop into an input flit register), static IR drop 1.49% / 1.37%, and workload
-power 167.1 mW.
+`signoff run` signs the design off: run signoff-10 on the GDS of run final-8 ends
+**SIGNOFF PASS** (29 checks passed; `runs/cts_ninth.rst`), in both modes at
+SS, TT and FF. Worst setup is +30.1 ps (func, SS), worst hold +2.9 ps (FF, the scan
+path between two bypass row flops of the response combiner), static IR drop 1.49% / 1.37%, and workload
+power 167.3 mW.
 
 - Run route-5 routes the full design with no router marker
   (`runs/route_fifth.rst`). The ECO then split the one mesh transmit net that
@@ -35,6 +35,13 @@ power 167.1 mW.
   router's counts, the ECO's lines, the own checks' figures and the sign-off
   figures are those of final-6 and signoff-8, and signoff-9 ends SIGNOFF PASS
   with 29 checks passed.
+- The tree step now starts the eight macro clock chains most short of lead at
+  a copy of the core clock mux, which skips the mux's load and the trunk stage
+  (`flow/scripts/post_cts.tcl`, runs cts-21 to signoff-10,
+  `runs/cts_ninth.rst`). `make signoff` built final-8 from it, with setup at
+  +30.1 ps against +20.5 ps. Its ECO needed a fourth routed run of the shift
+  session, since the router found a scan pin without an access point three
+  times, and the ECO now allows up to six.
 - The hand-off views (GDS, LEF, netlist, SPEF, SDC of both modes, a Liberty
   model of each mode at SS and FF, and the hold-buffer area) are built by
   `make views` and pass their check (`doc/integration.rst`).
@@ -47,13 +54,14 @@ power 167.1 mW.
 - The project's own clock-tree check is still open (`signoff/pending`), on
   the macro clock lead alone.
 
-The project's own checks on final-6 pass except the clock trees' macro lead.
-Insertion and skew meet their limits in every domain and mode (core 320.0 and
-345.0 ps at SS in func and shift, skew 77.5 ps with the macro clock pins), but
-11 macro clock pins (10 core, 1 link) lead their earliest driving flop by less
-than 25 ps at FF, the worst by 7.7 ps. The chains of the far data buffer and
-tracker macros are bound by their 130 um of wire from the core trunk, and their
-SL buffers cannot get faster; the flops that drive them can get later only until
+The project's own checks on final-8 pass except the clock trees' macro lead.
+Insertion and skew meet their limits in every domain and mode (core 325.1 and
+341.7 ps at SS in func and shift, skew 78.1 ps with the macro clock pins), but
+8 macro clock pins (7 core, 1 link) lead their earliest driving flop by less
+than 25 ps at FF, the worst by 16.0 ps (11 pins and 7.7 ps on final-6). Before
+the copy of the core clock mux, the chains of the far data buffer and
+tracker macros were bound by their 130 um of wire from the core trunk, and their
+SL buffers could not get faster; the flops that drive them can get later only until
 they meet the domain's latest register (`runs/cts_fifth.rst`,
 `runs/cts_seventh.rst`). A routed trial that changed the tree step instead
 (runs place-7 to route-6, `runs/cts_sixth.rst`) unbalanced the register tree
@@ -69,8 +77,17 @@ grt-17, `runs/cts_eighth.rst`), and was not adopted. A what-if on the rebuilt
 database shows that clocking the driving flops later could close 7 of the 11
 short pins, but not the 4 worst, whose drivers would then arrive after the
 core's latest register and take core skew to 83 to 96 ps
-(`runs/signoff_fifth.rst`). Those four need faster chains, which no trial
-has given.
+(`runs/signoff_fifth.rst`). The copy of the mux gave those chains 24 ps at
+FF before the tree step's feed (runs cts-21 and grt-18): at global route 3
+pins were short against 11, and the far data buffers and trackers led by 35
+to 45 ps. After the detailed route their chains came out slower, and the
+ECO's clock tuning slowed them again to stay within the 80 ps skew at SS, so
+the far trackers end at 23.6 and 23.7 ps and data buffer `g_data[6]` at
+19.8 ps. Three short pins stay on the trunk (receive FIFO `g_macro[0]` rclk
+16.0 ps, data buffers `g_data[7]` 16.3 ps and `g_data[5]` 20.5 ps), since the
+tree step's estimates put them near 25 ps. Twelve chains on the copy load it
+so that the far pins lose more than the new ones gain (run grt-19,
+`runs/cts_ninth.rst`).
 
 ## RTL freeze
 
@@ -94,22 +111,22 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +20.5 ps (func, SS, core reset register into the combiner's merge data) | signoff-8 |
-| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +3.0 ps at FF (scan path from a mesh receive buffer flop into an input flit register) | signoff-8 |
-| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,703 cells after routing | synth-names, final-6 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.9% final | final-6 |
-| SLVT share | at most 35% of cells | 15.4% | final-6 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 320.0 ps insertion in func and 345.0 ps in shift at SS, skew 77.5 ps with the macro pins (34.2 ps among registers); link 258.0/272.2 ps and 76.9 ps; ring 162.2/187.7 ps and 3.3 ps; worst macro lead 7.7 ps at FF against 25 ps, 11 pins short (macro lead missed) | final-6 |
-| Hold-buffer area | under 10% of standard-cell area | 2.39% (2,140 buffers) | final-6 |
-| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS, worst at the transmit and receive FIFO macros | signoff-8 |
-| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-8 |
-| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (704,999 um), supply on M5 to M9 | eco-5, signoff-8 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +30.1 ps (func, SS, core reset register into a far tracker entry flag) | signoff-10 |
+| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +2.9 ps at FF (scan path between two bypass row flops of the response combiner) | signoff-10 |
+| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,572 cells after routing | synth-names, final-8 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.8% final | final-8 |
+| SLVT share | at most 35% of cells | 15.6% | final-8 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 325.1 ps insertion in func and 341.7 ps in shift at SS, skew 78.1 ps with the macro pins (33.7 ps among registers); link 258.9/268.2 ps and 76.7 ps; ring 162.6/184.6 ps and 3.3 ps; worst macro lead 16.0 ps at FF against 25 ps, 8 pins short (macro lead missed) | final-8 |
+| Hold-buffer area | under 10% of standard-cell area | 2.24% (2,006 buffers) | final-8 |
+| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-10 |
+| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-10 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,911 um), supply on M5 to M9 | route-9, eco-9, signoff-10 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
-| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-3 |
-| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-6 |
+| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-5 |
+| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-8 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
@@ -121,14 +138,14 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 15.3 to 25.6 minutes on this machine (fresh clone, empty HOME; 15.3 minutes for commit 819d246 and 15.6 for b33068c on an idle machine, 19.7 minutes for commit 5c5ebf3 on a new machine beside a detailed route, 25.6 minutes for commit 4e62b4b with a two-minute timing session beside it at the start), 23.4 minutes in an earlier landing's CI run and 39 minutes beside a detailed route, against an aim of 20 minutes |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 10.5 to 25.6 minutes on this machine (fresh clone, empty HOME; 10.5 minutes for commit 8946c11 beside a detailed route on a faster machine, 15.3 minutes for commit 819d246 and 15.6 for b33068c on an idle machine, 19.7 minutes for commit 5c5ebf3 on a new machine beside a detailed route, 25.6 minutes for commit 4e62b4b with a two-minute timing session beside it at the start), 23.4 minutes in an earlier landing's CI run and 39 minutes beside a detailed route, against an aim of 20 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 15 minutes |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their macro taps and repair, global route with its repair and the hold repair of each sign-off mode (`flow/scripts/grt_hold.tcl`) | about 4, 20 and 35 minutes |
 | `make route`, `make final` | Detailed route; then the ECO, fill, the final report with extraction, and the GDS | about 110 minutes; 30 minutes or more |
 | `make signoff` | Every stage to GDS, then `signoff run`, the project's own checks and the hand-off views | 3.3 hours to the GDS and 4.0 hours in all (sign-off run 31 minutes, own checks and views about 15) from an empty build folder in run signoff-9 |
 | `make views` | The hand-off views in `build/views/base`: GDS, LEF, netlist, SPEF, each mode's SDC, a Liberty model of each mode at SS and FF (each written with only its own corner loaded) and the hold-buffer area; then their check (`flow/checks/views.py`). `make views-test` shows the check failing on bad copies | about 12 minutes after the GDS |
-| `make eco` | ECO on the routed design, now part of `make final`: the clock trees tuned by threshold voltage (`flow/scripts/clock_eco.tcl`, `runs/cts_seventh.rst`); then each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`) | 74 minutes in run eco-5, 44 of them in the detailed route |
+| `make eco` | ECO on the routed design, now part of `make final`: the clock trees tuned by threshold voltage (`flow/scripts/clock_eco.tcl`, `runs/cts_seventh.rst`); then each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`) | 74 minutes in run eco-5, 44 of them in the detailed route; 80 minutes in run eco-9, whose shift session routed four times |
 | `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
 | `make grt-report`, `make placement-report`, `make layout-image`, `make gds-image`, `make worst-paths`, `make macro-leads` | Slack per mode and corner at global route with the congestion picture, slack after placement, the placed and final layout pictures, the worst paths of the last sign-off run (`runs/worst_paths.rst`, `SIGNOFF_RUN=`), and each macro clock pin's arrivals, lead and clock chain (`runs/cts_fifth.rst`) | minutes each |
 
