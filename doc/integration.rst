@@ -170,7 +170,11 @@ views check fails such a model, and ``make views-test`` shows it failing on
 one that is 1.25 times faster. The models are written without the
 input ports' driving cell, since the model would otherwise count the clock
 port's driver into every arc: give the ports their drivers in the top's
-SDC. The models carry the clock tree latency as OpenSTA measures it
+SDC. Their hold margin at the pass-through inputs in shift mode counts on
+those drivers: with an ideal input edge the views' own session reads shift
+hold at FF of -2.4 ps at ``pass_in_data[167]`` on final-9, met under the
+specification's ``BUFx4_ASAP7_75t_L`` through 10 fF
+(``runs/cts_eleventh.rst``). The models carry the clock tree latency as OpenSTA measures it
 (``min_clock_tree_path``, ``max_clock_tree_path``); the register latencies
 in the table above are the project's own clock tree check.
 

@@ -1089,3 +1089,23 @@ not reached or the figure was not measured.
      - drc passed
      - 8,754
      - ``cts_tenth.rst``
+   * - eco-12
+     - trial (uncommitted scripts, on a copy of the build folder): the ECO on route-9 with a step ``start`` that moves the eight core chains short of 27 ps from the trunk and the mux copy onto a second copy of the core mux, and with flavour-only changes kept in place and three known pins without access point cleared from the start
+     - stopped in its clock session: every copy cell rejected (``g_state[1]`` wclk, which stayed on the lighter trunk, 1.1 ps below the skew floor at R)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cts_eleventh.rst``
+   * - eco-13
+     - eco-12 with the start cells stepped to slower flavours and the pins that stay tuned again
+     - stopped after its clock session: routed in 19.5 min with no marker; 6 macro clock pins short, worst lead 8.6 ps (estimate: none short, 27.1 ps), since the estimate gave the new copy's clock input an ideal edge; core skew 77.1 ps
+     - +30.2
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``cts_eleventh.rst``

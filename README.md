@@ -61,7 +61,14 @@ power 167.0 mW.
   a wire. Core skew with the macro clock pins went from 92.3 ps (final-5) to
   77.5 ps, and the worst macro clock lead from 2.8 to 7.7 ps at FF.
 - The project's own clock-tree check is still open (`signoff/pending`), on
-  the macro clock lead alone.
+  the macro clock lead alone. Its cause is traced in `runs/cts_eleventh.rst`:
+  a far macro's 100 to 140 um clock leg is wire delay, the same at both
+  corners, so the pin is late at FF for its time at SS, while the flops that
+  drive it sit behind cell delay alone; the lead is measured at FF and the
+  skew floor at SS. Two ECO trials that moved the short chains onto a second
+  copy of the core clock mux (runs eco-12 and eco-13) were stopped and not
+  adopted: the second made the worst lead 8.6 ps, because its estimate gave
+  the new copy's clock input an ideal edge, 20 ps too early at FF.
 
 The project's own checks on final-9 pass except the clock trees' macro lead.
 Insertion and skew meet their limits in every domain and mode (core 325.1 and
@@ -101,7 +108,7 @@ on final-8 the far trackers ended at 23.6 and 23.7 ps and data buffer
 than the new ones gain (run grt-19, `runs/cts_ninth.rst`). The buffer sizes
 of the ECO then brought the receive FIFO `g_macro[0]` rclk to 37.3 ps and
 the far trackers to 26.5 and 28.5 ps on final-9; what is left to try is in
-`runs/cts_tenth.rst`.
+`runs/cts_eleventh.rst`.
 
 ## RTL freeze
 
