@@ -175,7 +175,12 @@ First review
        and routes them again (``flow/scripts/clock_size.tcl``,
        ``runs/cts_tenth.rst``): on final-9 4 core macro clock pins lead by
        less than 25 ps, the worst by 20.0 ps, with skew 78.0 ps, and the
-       lead is still missed
+       lead is still missed. The far chains' legs are wire delay, late at FF
+       for their time at SS (``runs/cts_eleventh.rst``). An ECO trial that
+       starts the trunk's short chains at a second copy of the core mux
+       (run eco-14, final-10, not adopted) met the lead in func mode at
+       25.1 ps, but broke core insertion in shift (353.0 ps), since the
+       core scan clock net was routed again on M4
    * - R13
      - With synchronous reset on every flop, a core reset alone blanks the
        neighbour's pass-through bus.

@@ -75,7 +75,8 @@ nets and the two start nets that the feeds left. Two changes to
 and its wires (the SL, L and R flavours share one LEF footprint), and the
 three pins that eco-10 and eco-11 found without access point on route-9
 (``DRT-1231``) are cleared from the first routing session on. None of this
-is in the committed scripts; the patch is kept outside the repository.
+is in the flow's scripts; ``runs/eco-14.patch`` holds the last trial's
+version.
 
 Run eco-12 (stopped in its clock session)
 =========================================
@@ -144,6 +145,86 @@ with eight feeds is no earlier than the first, and only a chain that
 leaves the trunk stage behind gains. The trunk chains gain less than the
 wrong estimate promised, because the copy, like the mux, sees the slow edge
 at the end of the clock input's 93 um wire.
+
+Run eco-14: the trunk's chains alone (trial, not adopted)
+=========================================================
+
+Run eco-14 ran in a work tree of its own, on a copy of the build folder,
+with the estimate above and only the chains at the trunk moving. The clock
+session moved five::
+
+   clock size: start AO22x2_ASAP7_75t_SL    least lead 23.7 ps
+   clock size: start AO22x2_ASAP7_75t_L     least lead 25.9 ps
+   clock size: start AO22x2_ASAP7_75t_R     least lead 22.7 ps
+   clock size: start AO22x1_ASAP7_75t_SL    least lead 22.7 ps
+   clock size: start AO22x1_ASAP7_75t_L     least lead 20.4 ps
+   clock size: start AO22x1_ASAP7_75t_R     least lead 11.3 ps
+   clock size: start at AO22x2_ASAP7_75t_L for 5 chains
+
+(receive FIFO ``g_macro[0]`` rclk 16.2 to 28.3 ps, data buffers
+``g_data[7]`` 16.3 to 25.9 ps, ``g_data[5]`` 20.5 to 28.5 ps and
+``g_data[2]`` 25.4 to 32.3 ps, accumulator ``g_state[1]`` rclk 25.9 to
+31.2 ps, at the estimate). The sizing that follows then left one pin short
+at the estimate (``g_data[6]``, 24.5 ps), and one detailed route took the
+copy, the start nets and the resized buffers. Extracted and tuned by
+flavour once more::
+
+   clock eco: before 0 macro clock pins lead by less than 25 ps, the worst by 25.1 ps (u_response_combiner/u_data_buffer.g_data\[6\].u_data/u_macro/clk); setup 30.1 ps at slow
+   clock eco: after  core skew 78.4 ps at slow (245.1 to 323.5 ps)
+   clock eco: after  0 macro clock pins lead by less than 25 ps, the worst by 25.1 ps (u_response_combiner/u_data_buffer.g_data\[6\].u_data/u_macro/clk); setup 30.1 ps at slow
+
+The shift session repaired a hold miss of 6.9 ps at FF with 33 cells; its
+route stopped once on a scan pin without access point that no earlier ECO
+had met (``u_mesh_port/u_rx_dat/buffer[3][312]`` SI), and the second run
+routed. The func session needed no repair::
+
+   eco: func  slow  report  setup WNS     30.9 TNS        0.0 hold WNS     14.4 TNS        0.0 ps
+   eco: func  fast  report  setup WNS    324.4 TNS        0.0 hold WNS      5.3 TNS        0.0 ps
+   eco: shift slow  report  setup WNS    595.4 TNS        0.0 hold WNS     14.4 TNS        0.0 ps
+   eco: shift fast  report  setup WNS    743.7 TNS        0.0 hold WNS      5.2 TNS        0.0 ps
+
+The clock tree check (``make clock-tree``) on the trial's final database,
+run final-10, passes func in full, and fails shift on two limits::
+
+   clock_tree: PASS func core slow insertion 323.6 ps, skew 78.0 ps over 9660 sinks
+   clock_tree: PASS func macro clock lead 25.1 ps at fast (limit at least 25 ps), u_response_combiner/u_data_buffer.g_data\[6\].u_data/u_macro/clk against u_response_combiner/merge_data\[136\]$_DFFE_PP_/CLK
+   clock_tree: FAIL shift core slow insertion 353.0 ps, skew 78.0 ps over 9660 sinks
+   clock_tree: FAIL shift macro clock lead 24.9 ps at fast (limit at least 25 ps), u_response_combiner/u_data_buffer.g_data\[6\].u_data/u_macro/clk against u_response_combiner/merge_data\[136\]$_DFFE_PP_/CLK
+
+Core insertion in shift went from 341.7 to 353.0 ps, over the 350 ps
+limit. The second copy's scan clock input hangs on the core mux's scan
+clock net, so ``finish_edits`` routed that net again, and the router took
+it from M6 to M4 (um per layer, read from the two final databases):
+
+====================================  =========================  =========================
+Net                                   final-9                    eco-14
+====================================  =========================  =========================
+``clock_port_scan_clk_core_net``      111.8: M6 71.1, M4 25.7,   106.6: M4 94.5, M5 4.1,
+                                      M5 14.3                    M3 4.3, M6 2.7
+``clock_port_core_clk_net15130``      93.6: M5 52.8, M4 40.2     95.9: M5 52.2, M4 41.0
+====================================  =========================  =========================
+
+That net clocks every core register in shift mode, and the M4 route is
+11.3 ps slower at SS. ``signoff run`` on the trial's GDS (in its ``make
+signoff``) passed::
+
+   SIGNOFF PASS gorlitz_sab: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=8758 wire_length_um=7.0393e+05 power_mw=167.14 period_ns=1.176 setup_slack_ns=0.030925 hold_slack_ns=0.005161 ...
+
+(``lock`` read not applicable in that work tree, where it passes in this
+checkout; the reason was not looked into.) The trial is not adopted: it meets the func lead
+with 0.1 ps to spare, misses the shift lead by 0.1 ps and breaks the shift
+insertion that final-9 meets. Its changes to ``clock_size.tcl`` and
+``eco.tcl`` are kept as ``runs/eco-14.patch`` (with its comments as
+corrected after the run), not in the flow. What the next trial needs:
+
+- the copy's scan clock input on a buffer of its own at the scan_clk port,
+  so that the core mux's scan clock net keeps its wires (its port buffer
+  stands at the west edge, at 6.3, 84.5 um; the length of the port net to
+  the buffers was not read);
+- more than 0.1 ps for ``g_data[6]``, which stays on the first copy: its
+  last 25 um, from the tap at the channel mouth to the lower macro's pin,
+  take 19.8 ps at FF and 20.9 ps at SS on final-9, almost all wire.
 
 The views' shift hold without input drivers
 ===========================================

@@ -1109,3 +1109,23 @@ not reached or the figure was not measured.
      - 0
      - --
      - ``cts_eleventh.rst``
+   * - eco-14
+     - trial (work tree of its own, on a copy of the build folder; ``runs/eco-14.patch``): eco-13 with the new copy's clock input given the mux input's wire delay and edge in the estimate, and only the five short chains at the trunk moving (AO22x2 L copy)
+     - no marker (86 min; shift session routed on its second run); clock tuning's own figures: no macro clock pin short, worst lead 25.1 ps, core skew 78.4 ps
+     - +30.9
+     - 0
+     - +5.2
+     - --
+     - 0
+     - --
+     - ``cts_eleventh.rst``
+   * - final-10
+     - fill, final report and GDS of eco-14, ``signoff run`` and ``make clock-tree`` on it (in the trial's ``make signoff``; not adopted)
+     - SIGNOFF PASS (28 passed; lock not applicable in the work tree); clock tree check: func passes (macro lead 25.1 ps, core insertion 323.6 ps, skew 78.0 ps), shift fails (core insertion 353.0 ps against 350, since the core scan clock net was routed again from M6 to M4; macro lead 24.9 ps)
+     - +30.9
+     - 0
+     - +5.2
+     - --
+     - drc passed
+     - 8,758
+     - ``cts_eleventh.rst``

@@ -68,7 +68,13 @@ power 167.0 mW.
   skew floor at SS. Two ECO trials that moved the short chains onto a second
   copy of the core clock mux (runs eco-12 and eco-13) were stopped and not
   adopted: the second made the worst lead 8.6 ps, because its estimate gave
-  the new copy's clock input an ideal edge, 20 ps too early at FF.
+  the new copy's clock input an ideal edge, 20 ps too early at FF. With that
+  estimate mended and only the trunk's five short chains moving (run eco-14,
+  `runs/eco-14.patch`), the trial's final database met the lead in func
+  mode (25.1 ps, no pin short) and passed `signoff run`, but core insertion
+  in shift rose from 341.7 to 353.0 ps against 350 ps, since the core scan
+  clock net was routed again from M6 to M4, and the shift lead was 24.9 ps;
+  it was not adopted.
 
 The project's own checks on final-9 pass except the clock trees' macro lead.
 Insertion and skew meet their limits in every domain and mode (core 325.1 and
