@@ -219,9 +219,11 @@ insertion that final-9 meets. Its changes to ``clock_size.tcl`` and
 corrected after the run), not in the flow. What the next trial needs:
 
 - the copy's scan clock input on a buffer of its own at the scan_clk port,
-  so that the core mux's scan clock net keeps its wires (its port buffer
-  stands at the west edge, at 6.3, 84.5 um; the length of the port net to
-  the buffers was not read);
+  so that the core mux's scan clock net keeps its wires: on final-9 the
+  ``scan_clk`` pin stands at the west edge (0, 84.16 um, M6), its two
+  port buffers at (6.3, 84.5) and (6.3, 84.0) um, and the port net runs
+  15.9 um. The new buffer's 100 um net to the copy then clocks only the
+  moved macros in shift mode, and its layers decide their shift lead;
 - more than 0.1 ps for ``g_data[6]``, which stays on the first copy: its
   last 25 um, from the tap at the channel mouth to the lower macro's pin,
   take 19.8 ps at FF and 20.9 ps at SS on final-9, almost all wire.
