@@ -31,7 +31,7 @@ GRT_INPUTS := $(STAMP_DIR)/cts flow/scripts/pre_global_route.tcl flow/scripts/po
   flow/scripts/move_stranded.tcl flow/scripts/grt_hold.tcl flow/constraints/common.sdc flow/constraints/func.sdc \
   flow/constraints/shift.sdc
 ROUTE_INPUTS := $(STAMP_DIR)/grt
-ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_size.tcl flow/scripts/move_stranded.tcl flow/constraints/common.sdc \
+ECO_INPUTS := $(STAMP_DIR)/route flow/scripts/eco.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_size.tcl flow/scripts/clock_legs.tcl flow/scripts/move_stranded.tcl flow/constraints/common.sdc \
   flow/constraints/func.sdc flow/constraints/shift.sdc
 FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
 

@@ -8,6 +8,8 @@
 #   extract   RC extraction of a database to SPEF, with the platform's via
 #             resistances. Extraction drops the router's patches from the
 #             database, so it never shares a session with a write_db.
+#   legs      the vertical legs from clock taps to macro clock pins that the
+#             router put on M3, routed again on M5 (clock_legs.tcl).
 #   clock     the clock tuning of clock_eco.tcl, both corners in func mode:
 #             threshold voltage, then buffers of other sizes on the chains
 #             of macro clock pins short of their lead and over their early
@@ -70,8 +72,15 @@ proc slack_line {lines pattern} {
 # pin that the router found no access point for cleared too (DRT-1231).
 # Later sessions clear them from the start: on route-9 the shift session
 # found three such pins one run at a time, and the clock session of the
-# next ECO found the first of them again.
-set clear_pins {}
+# next ECO found the first of them again, and the shift session of eco-14
+# a fourth. Those four are cleared from the first session on (a pin not in
+# the design is passed over): each stop costs a detailed route of about ten
+# minutes.
+set clear_pins [list \
+  {u_snoop_fanout/u_far_tracker/free_group_member\[6\]\[2\]$_SDFF_PP0_/SE} \
+  {u_link_interface/u_link_port.rx_granted\[6\]$_SDFF_PP0_/SE} \
+  {u_response_combiner/merge_data\[37\]$_DFFE_PP_/SI} \
+  {u_mesh_port/u_rx_dat/buffer\[3\]\[312\]$_DFFE_PP_/SI}]
 proc run_routing_session {label args} {
   set pins $::clear_pins
   for {set attempt 1} {1} {incr attempt} {
@@ -111,6 +120,14 @@ if {![info exists ::env(ECO_SESSION)]} {
   # extracted and tuned by threshold voltage once more against its own
   # parasitics.
   set db $input
+  set legs ${work}_legs.odb
+  file delete $legs
+  run_routing_session legs ECO_SESSION legs ECO_DB $db ECO_RESULT $legs
+  if {[file exists $legs]} {
+    set db $legs
+    set spef ${work}_legs.spef
+    run_session ECO_SESSION extract ECO_DB $db ECO_SPEF $spef
+  }
   set tuned ${work}_clock.odb
   file delete $tuned
   run_routing_session clock ECO_SESSION clock ECO_DB $db ECO_SPEF $spef ECO_RESULT $tuned ECO_CLOCK_SIZE 1
@@ -178,6 +195,102 @@ proc begin_edits {} {
   return $old_cells
 }
 
+# Route guides of a net that only gains pins beside those it has: on eco-14
+# the core mux's scan clock net, given the second copy's input, was routed
+# again from M6 to M4 (71.1 um of M6 to 2.7), and core insertion in shift
+# went from 341.7 to 353.0 ps (runs/cts_eleventh.rst). Such a net gets its
+# old guides back after the incremental global route, and each new pin
+# outside them a stack from M1 to M4 over its guide cell and M4 along its
+# row to the nearest old M4 guide there. (In a test on route-9 the global
+# router's own guides for that net ran 92 um on M4.)
+proc guide_save {net} {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend saved [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  return $saved
+}
+
+proc guide_create {net layer via x0 y0 x1 y1 term} {
+  set tech [ord::get_db_tech]
+  if {$via eq ""} {
+    set via $layer
+  }
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}
+
+# the old guides again, and those for the new pins; the number of guides
+# added, or "" (nothing changed) where a new pin has no M4 guide in its row
+proc guide_restore {net saved} {
+  if {[llength $saved] == 0} {
+    return ""
+  }
+  set gcell 0
+  foreach entry $saved {
+    lassign $entry layer via x0 y0 x1 y1 term
+    set size [expr {min($x1 - $x0, $y1 - $y0)}]
+    if {$gcell == 0 || $size < $gcell} {
+      set gcell $size
+      set origin_x [expr {$x0 % $size}]
+      set origin_y [expr {$y0 % $size}]
+    }
+  }
+  set extra {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    set pin [$iterm getBBox]
+    set covered 0
+    foreach entry $saved {
+      lassign $entry layer via x0 y0 x1 y1 term
+      if {$layer eq "M1" && [$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set cx0 [expr {$origin_x + (($x - $origin_x) / $gcell) * $gcell}]
+    set cy0 [expr {$origin_y + (($y - $origin_y) / $gcell) * $gcell}]
+    set cx1 [expr {$cx0 + $gcell}]
+    set cy1 [expr {$cy0 + $gcell}]
+    set near ""
+    foreach entry $saved {
+      lassign $entry layer via x0 y0 x1 y1 term
+      if {$layer ne "M4" || $y0 > $cy0 || $y1 < $cy1} {
+        continue
+      }
+      set gap [expr {$x0 > $cx1 ? $x0 - $cx1 : ($x1 < $cx0 ? $cx0 - $x1 : 0)}]
+      if {$near eq "" || $gap < [lindex $near 0]} {
+        set near [list $gap $x0 $x1]
+      }
+    }
+    if {$near eq ""} {
+      return ""
+    }
+    lassign $near gap x0 x1
+    lappend extra [list M1 M2 $cx0 $cy0 $cx1 $cy1 1] [list M2 M3 $cx0 $cy0 $cx1 $cy1 0] \
+      [list M3 M4 $cx0 $cy0 $cx1 $cy1 0] [list M4 M4 [expr {min($cx0, $x0)}] $cy0 [expr {max($cx1, $x1)}] $cy1 0]
+  }
+  $net clearGuides
+  foreach entry [concat $saved $extra] {
+    guide_create $net {*}$entry
+  }
+  return [llength $extra]
+}
+
+# A cell in another threshold voltage flavour has the same pins and
+# obstructions in the library's LEF, so it keeps its place and its wires.
+proc footprint {master} {
+  regsub {_(SL|L|R)$} $master {} base
+  return $base
+}
+
 proc finish_edits {old_cells label} {
   set block [ord::get_db_block]
   # Place the new buffers, and the cells of another size, around the old
@@ -188,7 +301,7 @@ proc finish_edits {old_cells label} {
   set resized {}
   foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]]} {
-      if {[[$inst getMaster] getName] ne [lindex [dict get $old_cells [$inst getName]] 1]} {
+      if {[footprint [[$inst getMaster] getName]] ne [footprint [lindex [dict get $old_cells [$inst getName]] 1]]} {
         lappend resized $inst
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -224,7 +337,8 @@ proc finish_edits {old_cells label} {
   # it runs the session again.
   set moved $resized
   foreach inst $locked {
-    if {[list [$inst getLocation] [[$inst getMaster] getName]] ne [dict get $old_cells [$inst getName]]} {
+    lassign [dict get $old_cells [$inst getName]] location master
+    if {[$inst getLocation] ne $location || [footprint [[$inst getMaster] getName]] ne [footprint $master]} {
       lappend moved $inst
     }
   }
@@ -263,10 +377,22 @@ proc finish_edits {old_cells label} {
       lappend nets $net
     }
   }
+  # nets whose pins the edits changed without a new, moved or resized cell
+  # on them (a clock feed hung on another start net)
+  if {[info exists ::eco_changed_nets]} {
+    foreach name $::eco_changed_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name in the design"
+      }
+      lappend nets $net
+    }
+  }
   foreach pin $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
-      error "eco: no pin $pin in the design"
+      puts "eco: no pin $pin in the design, passed over"
+      continue
     }
     lappend nets [$iterm getNet]
   }
@@ -282,7 +408,26 @@ proc finish_edits {old_cells label} {
     }
   }
   puts "eco: $label cleared the wires of $touched nets, [llength $pins] of them named; $kept clock pins of neighbours kept their nets"
+  set saved [dict create]
+  if {[info exists ::eco_keep_guides]} {
+    foreach name $::eco_keep_guides {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name in the design"
+      }
+      dict set saved $name [guide_save $net]
+    }
+  }
   global_route -end_incremental
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    set added [guide_restore $net $guides]
+    if {$added eq ""} {
+      puts "eco: $label $name keeps the global router's new guides: a new pin has no M4 guide in its row"
+    } else {
+      puts "eco: $label $name keeps its old guides, with $added added for its new pins"
+    }
+  }
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${label}_drc.rpt -verbose 1
   set markers [detailed_route_num_drvs]
@@ -315,6 +460,12 @@ if {$session eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
   puts "eco: extracted [file tail $::env(ECO_DB)] with $vias via resistances"
+  exit
+}
+
+# the macro clock legs on M5
+if {$session eq "legs"} {
+  source $root/flow/scripts/clock_legs.tcl
   exit
 }
 
