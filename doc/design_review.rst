@@ -180,7 +180,13 @@ First review
        starts the trunk's short chains at a second copy of the core mux
        (run eco-14, final-10, not adopted) met the lead in func mode at
        25.1 ps, but broke core insertion in shift (353.0 ps), since the
-       core scan clock net was routed again on M4
+       core scan clock net was routed again on M4. The ECO now routes the
+       macros' vertical last clock legs on M5 instead of M3
+       (``flow/scripts/clock_legs.tcl``), moves the trunk's short chains to
+       the second copy, and keeps the route guides of the mux input nets
+       that the copy joins (``runs/cts_twelfth.rst``): on final-12 the
+       lead is met in both modes (worst 26.4 ps at FF), with core skew
+       78.5 ps and core insertion 326.9 / 344.3 ps in func / shift at SS.
    * - R13
      - With synchronous reset on every flop, a core reset alone blanks the
        neighbour's pass-through bus.

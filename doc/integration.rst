@@ -9,8 +9,8 @@ its south edge, the neighbouring I/O bridge on its west and east edges (the
 edge. The ports are in ``interface.rst`` and the design in
 ``specification.rst``.
 
-The figures below come from the routed run final-9 and its sign-off run
-signoff-12 (``runs/cts_tenth.rst``), unless they name another run.
+The figures below come from the routed run final-12 and its sign-off run
+signoff-14 (``runs/cts_twelfth.rst``), unless they name another run.
 
 Pins
 ====
@@ -40,25 +40,27 @@ are asynchronous to each other, and ``scan_clk`` is used only in shift mode.
 Each domain root has a clock mux that selects ``scan_clk`` when ``test_mode``
 is 1. In the core domain the clock tree step adds a copy of that mux
 (``clock_early.u_core_mux.u_cell``) with the same inputs, which clocks the
-eight SRAM macros whose clock chains most need an early start.
+eight SRAM macros whose clock chains most need an early start, and the ECO a
+second copy (``clock_early_2.u_core_mux.u_cell``) for four more.
 
 ==========  ========  =================  ============  ================================
 Clock       Period    Insertion target   Skew target   Register latency at SS / FF (ps)
 ==========  ========  =================  ============  ================================
-core_clk    1.176 ns  350 ps or less     80 ps         291 to 325 / 182 to 210
-link_clk    1.000 ns  350 ps or less     80 ps         249 to 259 / 148 to 156
-ring_clk    10 ns     350 ps or less     80 ps         159 to 162 / 97 to 100
-scan_clk    10 ns     350 ps or less     80 ps         core 308 to 342 / 193 to 221;
+core_clk    1.176 ns  350 ps or less     80 ps         293 to 327 / 184 to 211
+link_clk    1.000 ns  350 ps or less     80 ps         250 to 259 / 148 to 156
+ring_clk    10 ns     350 ps or less     80 ps         159 to 163 / 97 to 100
+scan_clk    10 ns     350 ps or less     80 ps         core 311 to 344 / 195 to 223;
                                                        link 259 to 268 / 157 to 164;
-                                                       ring 181 to 184 / 112 to 115
+                                                       ring 181 to 185 / 112 to 115
 ==========  ========  =================  ============  ================================
 
-The latencies are those of run final-9 (``make clock-tree`` on the routed
-database with extracted parasitics, ``runs/cts_tenth.rst``), from the
+The latencies are those of run final-12 (``make clock-tree`` on the routed
+database with extracted parasitics, ``runs/cts_twelfth.rst``), from the
 clock input to the clock pins of the block's registers. The SRAM macro clock
-pins come earlier by design: 247 to 285 ps at SS in the core domain and 182
-to 207 ps in the link domain. Skew with the macro pins is 78.0 ps in the
-core domain and 76.8 ps in the link domain, within the 80 ps target. The Liberty views carry the block's latency at each corner. Balance the
+pins come earlier by design: 248 to 280 ps at SS in the core domain and 182
+to 208 ps in the link domain, each at least 25 ps ahead of the flops that
+drive its inputs at FF. Skew with the macro pins is 78.5 ps in the core
+domain and 76.9 ps in the link domain, within the 80 ps target. The Liberty views carry the block's latency at each corner. Balance the
 top's tree against the view of the same corner, because each view is written
 in a session with only its own corner loaded.
 
@@ -172,21 +174,21 @@ input ports' driving cell, since the model would otherwise count the clock
 port's driver into every arc: give the ports their drivers in the top's
 SDC. Their hold margin at the pass-through inputs in shift mode counts on
 those drivers: with an ideal input edge the views' own session reads shift
-hold at FF of -2.4 ps at ``pass_in_data[167]`` on final-9, met under the
-specification's ``BUFx4_ASAP7_75t_L`` through 10 fF
-(``runs/cts_eleventh.rst``). The models carry the clock tree latency as OpenSTA measures it
+hold at FF of -3.2 ps at ``pass_in_data[167]`` on final-12 (views-7; -2.4 ps
+on final-9), met under the specification's ``BUFx4_ASAP7_75t_L`` through
+10 fF (``runs/cts_eleventh.rst``, ``runs/cts_twelfth.rst``). The models carry the clock tree latency as OpenSTA measures it
 (``min_clock_tree_path``, ``max_clock_tree_path``); the register latencies
 in the table above are the project's own clock tree check.
 
-The hold-buffer area of final-9 is 198.6 um2 in 2,030 buffers, 2.27% of the
-8,753.6 um2 of standard cells, against the limit of 10%.
+The hold-buffer area of final-12 is 197.6 um2 in 2,020 buffers, 2.26% of the
+8,756.9 um2 of standard cells, against the limit of 10%.
 
 IR drop
 =======
 
 The block takes its own static drop from the specification's 2.5% per rail,
 measured from its M9 supply pins with 2 mW per active macro. Sign-off run
-signoff-12 measured 1.49% on VDD and 1.37% on VSS. Static drops of
+signoff-14 measured 1.49% on VDD and 1.37% on VSS. Static drops of
 the levels of a hierarchy add: the drop that the top's grid puts between the
 bumps and the block's M9 pins comes on top of the block's own. If your chip
 allows a total drop of *D* per rail, your grid must keep the drop at the

@@ -1129,3 +1129,63 @@ not reached or the figure was not measured.
      - drc passed
      - 8,758
      - ``cts_eleventh.rst``
+   * - eco-15
+     - trial (work tree of its own, on a copy of final-9's build folder): the ECO on route-9 with a first session that routes the six vertical last macro clock legs on M5 instead of M3 within guides of its own (``clock_legs.tcl``), the ``start`` step of eco-14 (four chains from the trunk to an AO22x2 L copy), the route guides of the mux input nets that the copy joins kept, and a fourth pin without access point cleared from the start
+     - no marker (74.5 min, no routing session run twice); clock tuning's own figures: no macro clock pin short, worst lead 26.5 ps, core skew 78.4 ps; scan clock net routed as on final-9 (M6 71.1 um)
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - 0
+     - --
+     - ``cts_twelfth.rst``
+   * - final-11
+     - fill, final report and GDS of eco-15, ``signoff run`` and ``make clock-tree`` on it (in the trial's ``make signoff``, stopped before the other own checks and the views)
+     - SIGNOFF PASS (28 passed; lock not applicable in the work tree); clock tree check passes in both modes: macro lead 26.4 ps, core insertion 326.9 ps in func and 344.3 ps in shift at SS, skew 78.5 ps
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - drc passed
+     - 8,757
+     - ``cts_twelfth.rst``
+   * - eco-16
+     - the ECO of eco-15 from the committed scripts (only comments of ``clock_legs.tcl`` changed), in ``make signoff``
+     - no marker (69.3 min); every line of its sessions as in eco-15: no macro clock pin short, worst lead 26.5 ps, core skew 78.4 ps (clock tuning's own figures)
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - 0
+     - --
+     - ``cts_twelfth.rst``
+   * - final-12
+     - fill, final report and GDS of eco-16 (in ``make signoff``)
+     - GDS; every own check passes: clock tree in both modes (macro lead 26.4 ps, core insertion 326.9 ps in func and 344.3 ps in shift at SS, skew 78.5 ps), SLVT 15.54%, hold buffers 2.26%, utilization 55.84% at 1.597:1, scan shift
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - 0
+     - 8,757
+     - ``cts_twelfth.rst``
+   * - signoff-14
+     - ``signoff run`` on final-12 (in ``make signoff``)
+     - SIGNOFF PASS: 29 passed, record within its limits of signoff-13's figures; not applicable: frozen, antenna, rebuilt, levels, faults; IR drop 1.49% / 1.37%
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - drc passed
+     - 8,757
+     - ``cts_twelfth.rst``
+   * - views-7
+     - ``make views`` on final-12 (in ``make signoff``)
+     - views written; views check passes; the view sessions without input drivers read shift hold -3.2 ps at FF at ``pass_in_data[167]`` (an ideal input edge; met in sign-off under the specification's driver)
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - --
+     - 8,757
+     - ``cts_twelfth.rst``

@@ -11,17 +11,18 @@ asynchronous functional clocks plus a scan clock.
 
 ![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*M2 to M9 of the final GDS of run final-9 (`make gds-image`). The supply straps run
+*M2 to M9 of the final GDS of run final-12 (`make gds-image`). The supply straps run
 on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
 stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
 grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 
-`signoff run` signs the design off: run signoff-12 on the GDS of run final-9 ends
-**SIGNOFF PASS** (29 checks passed; `runs/cts_tenth.rst`), in both modes at
-SS, TT and FF. Worst setup is +30.0 ps (func, SS), worst hold +3.8 ps (SS, the scan
-path between two mesh receive buffer flops), static IR drop 1.49% / 1.37%, and workload
-power 167.0 mW.
+`signoff run` signs the design off: run signoff-14 on the GDS of run final-12 ends
+**SIGNOFF PASS** (29 checks passed; `runs/cts_twelfth.rst`), in both modes at
+SS, TT and FF. Worst setup is +29.8 ps (func, SS), worst hold +5.1 ps (shift, FF,
+a transmit FIFO read pointer into its synchronizer), static IR drop 1.49% / 1.37%,
+and workload power 167.2 mW. The project's own checks pass on final-12 as well, the
+clock trees' macro lead included, and `signoff/pending` is empty.
 
 - Run route-5 routes the full design with no router marker
   (`runs/route_fifth.rst`). The ECO then split the one mesh transmit net that
@@ -60,31 +61,30 @@ power 167.0 mW.
   pins and obstructions, so 210 clock buffers changed flavour without moving
   a wire. Core skew with the macro clock pins went from 92.3 ps (final-5) to
   77.5 ps, and the worst macro clock lead from 2.8 to 7.7 ps at FF.
-- The project's own clock-tree check is still open (`signoff/pending`), on
-  the macro clock lead alone. Its cause is traced in `runs/cts_eleventh.rst`:
-  a far macro's 100 to 140 um clock leg is wire delay, the same at both
-  corners, so the pin is late at FF for its time at SS, while the flops that
-  drive it sit behind cell delay alone; the lead is measured at FF and the
-  skew floor at SS. Two ECO trials that moved the short chains onto a second
-  copy of the core clock mux (runs eco-12 and eco-13) were stopped and not
-  adopted: the second made the worst lead 8.6 ps, because its estimate gave
-  the new copy's clock input an ideal edge, 20 ps too early at FF. With that
-  estimate mended and only the trunk's five short chains moving (run eco-14,
-  `runs/eco-14.patch`), the trial's final database met the lead in func
-  mode (25.1 ps, no pin short) and passed `signoff run`, but core insertion
-  in shift rose from 341.7 to 353.0 ps against 350 ps, since the core scan
-  clock net was routed again from M6 to M4, and the shift lead was 24.9 ps;
-  it was not adopted.
+- The macro clock lead is met (runs eco-15 to signoff-14,
+  `runs/cts_twelfth.rst`). Its cause is traced in `runs/cts_eleventh.rst`:
+  a far macro's clock leg is wire delay, the same at both corners, so the pin
+  is late at FF for its time at SS, while the flops that drive it sit behind
+  cell delay alone; the lead is measured at FF and the skew floor at SS. The
+  ECO now begins with a session that routes the six vertical last legs,
+  from a tap to a macro clock pin, that the router had put on M3 (36.3 ohm a
+  micron) again on M5 (19.3) within route guides of its own
+  (`flow/scripts/clock_legs.tcl`). Its clock session then moves the four
+  short chains at the core trunk onto a second copy of the core clock mux
+  (`flow/scripts/clock_size.tcl`, first tried as run eco-14), and the core
+  mux's input nets, which the copy joins, keep their route guides, so the
+  scan clock net stays on M6 (71.1 um, as on final-9). On final-12 no macro
+  clock pin leads by less than 25 ps at FF (worst 26.4 ps against 20.0 ps
+  on final-9), and core insertion is 326.9 ps in func and 344.3 ps in shift
+  at SS, skew 78.5 ps.
 
-The project's own checks on final-9 pass except the clock trees' macro lead.
-Insertion and skew meet their limits in every domain and mode (core 325.1 and
-341.7 ps at SS in func and shift, skew 78.0 ps with the macro clock pins), but
-4 core macro clock pins lead their earliest driving flop by less than 25 ps
-at FF: data buffers `g_data[7]` (20.0 ps), `g_data[6]` (23.9 ps) and
-`g_data[5]` (24.6 ps), whose legs run on M6 and keep their buffers, and the
-accumulator `g_state[1]` rclk (23.1 ps), which fell from 25.9 ps when the
-leaves beside its chain were routed again (8 pins and 16.0 ps on final-8,
-`runs/cts_tenth.rst`). The history before: the chains of the far data buffer and
+The project's own checks on final-12 pass, the clock trees' included:
+insertion and skew meet their limits in every domain and mode (core 326.9 and
+344.3 ps at SS in func and shift, skew 78.5 ps with the macro clock pins), and
+every macro clock pin leads its earliest driving flop by at least 25 ps at FF
+in both modes, the least by 26.4 ps (far tracker `g_macro[0]`). On final-9
+4 core pins had been short, the worst by 20.0 ps (`runs/cts_tenth.rst`).
+The history before: the chains of the far data buffer and
 tracker macros were bound by their 130 um of wire from the core trunk, and their
 SL buffers could not get faster; the flops that drive them can get later only until
 they meet the domain's latest register (`runs/cts_fifth.rst`,
@@ -113,8 +113,8 @@ on final-8 the far trackers ended at 23.6 and 23.7 ps and data buffer
 20.5 ps). Twelve chains on the copy load it so that the far pins lose more
 than the new ones gain (run grt-19, `runs/cts_ninth.rst`). The buffer sizes
 of the ECO then brought the receive FIFO `g_macro[0]` rclk to 37.3 ps and
-the far trackers to 26.5 and 28.5 ps on final-9; what is left to try is in
-`runs/cts_eleventh.rst`.
+the far trackers to 26.5 and 28.5 ps on final-9; the M5 legs and the second
+copy of the mux closed the rest (`runs/cts_twelfth.rst`).
 
 ## RTL freeze
 
@@ -138,22 +138,22 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +30.0 ps (func, SS, core reset register into a far tracker entry flag) | signoff-12 |
-| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +3.8 ps at SS (scan path between two mesh receive buffer flops), +5.4 ps at FF | signoff-12 |
-| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,596 cells after routing | synth-names, final-9 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.8% final | final-9 |
-| SLVT share | at most 35% of cells | 15.5% | final-9 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 325.1 ps insertion in func and 341.7 ps in shift at SS, skew 78.0 ps with the macro pins (33.7 ps among registers); link 258.9/268.2 ps and 76.8 ps; ring 162.0/184.0 ps and 3.3 ps; worst macro lead 20.0 ps at FF against 25 ps, 4 pins short (macro lead missed) | final-9 |
-| Hold-buffer area | under 10% of standard-cell area | 2.27% (2,030 buffers) | final-9 |
-| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-12 |
-| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-12 |
-| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,980 um), supply on M5 to M9 | route-9, eco-11, signoff-12 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +29.8 ps (func, SS, core reset register into a far tracker entry flag) | signoff-14 |
+| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +5.1 ps at FF (shift, transmit FIFO read pointer into its synchronizer), +13.7 ps at SS | signoff-14 |
+| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,587 cells after routing | synth-names, final-12 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.8% final | final-12 |
+| SLVT share | at most 35% of cells | 15.5% | final-12 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 326.9 ps insertion in func and 344.3 ps in shift at SS, skew 78.5 ps with the macro pins (33.9 ps among registers); link 259.1/268.3 ps and 76.9 ps; ring 162.6/184.6 ps and 3.3 ps; every macro clock pin at least 25 ps ahead of its driving flops at FF in both modes, the least by 26.4 ps | final-12 |
+| Hold-buffer area | under 10% of standard-cell area | 2.26% (2,020 buffers) | final-12 |
+| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-14 |
+| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-14 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,901 um), supply on M5 to M9 | route-9, eco-16, signoff-14 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
 | Combiner latency | at most 6 core cycles | 6 (upper bound: measured to the link pins less one link cycle) | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
-| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-5 |
-| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-9 |
+| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-7 |
+| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-12 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
