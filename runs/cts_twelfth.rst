@@ -183,6 +183,9 @@ met in sign-off under the specification's driver. ``doc/integration.rst``
 gives the new figure.
 
 The clock tree row is removed from ``signoff/pending``, which is now empty.
+Run signoff-15 (``signoff run --record``) wrote final-12's figures to
+``runs/signoff.csv`` and ended SIGNOFF PASS (28 passed; record not
+applicable to the run that writes it).
 
 What stays thin
 ===============

@@ -1189,3 +1189,13 @@ not reached or the figure was not measured.
      - --
      - 8,757
      - ``cts_twelfth.rst``
+   * - signoff-15
+     - ``signoff run --record`` on final-12, which wrote ``runs/signoff.csv``
+     - SIGNOFF PASS: 28 passed (record not applicable to the run that writes it), the figures of signoff-14
+     - +29.8
+     - 0
+     - +5.1
+     - --
+     - drc passed
+     - 8,757
+     - ``cts_twelfth.rst``

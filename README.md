@@ -165,7 +165,7 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 9.0 to 25.6 minutes on this machine (fresh clone, empty HOME; 9.0 minutes for commit 2e4e553 and 9.2 for 42c34a8 and 9.0 for d420770 on an idle machine and 10.5 for 8946c11 beside a detailed route, both on a faster machine, 15.3 minutes for commit 819d246 and 15.6 for b33068c on an idle machine, 19.7 minutes for commit 5c5ebf3 on a new machine beside a detailed route, 25.6 minutes for commit 4e62b4b with a two-minute timing session beside it at the start), 23.4 minutes in an earlier landing's CI run and 39 minutes beside a detailed route, against an aim of 20 minutes |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 8.5 to 25.6 minutes on this machine (fresh clone, empty HOME; 8.5 minutes for commit 35675c5, 9.0 for 2e4e553 and 9.2 for 42c34a8 and 9.0 for d420770 on an idle machine and 10.5 for 8946c11 beside a detailed route, both on a faster machine, 15.3 minutes for commit 819d246 and 15.6 for b33068c on an idle machine, 19.7 minutes for commit 5c5ebf3 on a new machine beside a detailed route, 25.6 minutes for commit 4e62b4b with a two-minute timing session beside it at the start), 23.4 minutes in an earlier landing's CI run and 39 minutes beside a detailed route, against an aim of 20 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 15 minutes |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their macro taps and repair, global route with its repair and the hold repair of each sign-off mode (`flow/scripts/grt_hold.tcl`) | about 4, 20 and 35 minutes |
