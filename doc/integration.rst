@@ -180,6 +180,16 @@ on final-9), met under the specification's ``BUFx4_ASAP7_75t_L`` through
 (``min_clock_tree_path``, ``max_clock_tree_path``); the register latencies
 in the table above are the project's own clock tree check.
 
+Hold inside the block is thin. Sign-off run signoff-14 measured +5.1 ps at
+FF in shift mode (a transmit FIFO read pointer into its synchronizer). A
+timing session with that run's FF parasitics reads +5.5 ps in func mode,
+and 180 shift endpoints under 10 ps, most of them scan inputs. Flat timing
+of a top can read hold inside a block 4 to 6 ps worse than the block alone
+(the sign-off command's notes on closing), so time the block flat in the
+top's sign-off rather than from the Liberty models alone. An ECO that
+repaired hold to 10 ps did not keep that margin through its reroutes and
+cost setup, and was not adopted (``runs/signoff_sixth.rst``).
+
 The hold-buffer area of final-12 is 197.6 um2 in 2,020 buffers, 2.26% of the
 8,756.9 um2 of standard cells, against the limit of 10%.
 

@@ -1199,3 +1199,53 @@ not reached or the figure was not measured.
      - drc passed
      - 8,757
      - ``cts_twelfth.rst``
+   * - eco-17
+     - trial on eco-16's result (scratch folder, ``runs/eco-18.patch``): the shift session alone, with hold repaired to 10 ps at FF
+     - 180 hold buffers, 22,643 nets routed again, no marker; func and shift hold 8.5 ps at FF after the route
+     - +28.2
+     - 0
+     - +8.5
+     - --
+     - 0
+     - --
+     - ``signoff_sixth.rst``
+   * - route-10
+     - ``make signoff`` of commit ``1ae2dab`` from an empty build folder on a fresh clone (8 threads); the first attempt was killed beside eco-17's route (signal 9, 24.7 GB)
+     - detailed route, no marker after eleven passes (38.8 min), the same marker counts as route-9; synthesis to global route in 29 min with route-9's lines
+     - +24.2
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - ``signoff_sixth.rst``
+   * - eco-18
+     - the ECO of ``1ae2dab`` on route-10 (``runs/eco-18.patch``): hold repaired to 10 ps at FF in each mode that has less; not adopted
+     - no marker (124.0 min); first 387 lines as in eco-16; 196 shift and 16 func hold buffers, 28,344 nets routed again; func hold 9.8 ps, shift 5.5 ps at FF
+     - +17.9
+     - 0
+     - +5.5
+     - --
+     - 0
+     - --
+     - ``signoff_sixth.rst``
+   * - final-13
+     - fill, final report and GDS of eco-18 (in ``make signoff``); not adopted
+     - GDS; own checks pass but the clock tree check: core skew 81.4 ps at SS against 80 (latest register 329.8 ps against 326.9 on final-12); hold buffers 2.48%
+     - +17.9
+     - 0
+     - +5.5
+     - --
+     - --
+     - 8,777
+     - ``signoff_sixth.rst``
+   * - signoff-16
+     - ``signoff run`` on final-13 (in ``make signoff``)
+     - SIGNOFF PASS: 28 passed, lock not applicable in the clone; record passes against final-12's figures; 167.2 mW, 704,230 um
+     - +17.9
+     - 0
+     - +5.5
+     - --
+     - drc passed
+     - 8,777
+     - ``signoff_sixth.rst``
