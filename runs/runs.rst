@@ -1210,7 +1210,7 @@ not reached or the figure was not measured.
      - --
      - ``signoff_sixth.rst``
    * - route-10
-     - ``make signoff`` of commit ``1ae2dab`` from an empty build folder on a fresh clone (8 threads); the first attempt was killed beside eco-17's route (signal 9, 24.7 GB)
+     - ``make signoff`` of commit ``0a64a61`` with ``runs/eco-18.patch`` from an empty build folder on a fresh clone (8 threads); the first attempt was killed beside eco-17's route (signal 9, 24.7 GB)
      - detailed route, no marker after eleven passes (38.8 min), the same marker counts as route-9; synthesis to global route in 29 min with route-9's lines
      - +24.2
      - 0
@@ -1220,7 +1220,7 @@ not reached or the figure was not measured.
      - --
      - ``signoff_sixth.rst``
    * - eco-18
-     - the ECO of ``1ae2dab`` on route-10 (``runs/eco-18.patch``): hold repaired to 10 ps at FF in each mode that has less; not adopted
+     - the ECO with ``runs/eco-18.patch`` on route-10: hold repaired to 10 ps at FF in each mode that has less; not adopted
      - no marker (124.0 min); first 387 lines as in eco-16; 196 shift and 16 func hold buffers, 28,344 nets routed again; func hold 9.8 ps, shift 5.5 ps at FF
      - +17.9
      - 0
@@ -1247,5 +1247,15 @@ not reached or the figure was not measured.
      - +5.5
      - --
      - drc passed
+     - 8,777
+     - ``signoff_sixth.rst``
+   * - views-8
+     - ``make views`` on final-13 (in ``make signoff``); not adopted
+     - views written; views check passes; the view sessions without input drivers read shift hold -4.6 ps at FF (an ideal input edge)
+     - +17.9
+     - 0
+     - +5.5
+     - --
+     - --
      - 8,777
      - ``signoff_sixth.rst``

@@ -6,9 +6,9 @@ Final-12 passed sign-off with a worst hold slack of +5.1 ps at FF in shift
 mode (signoff-14). The sign-off command's notes on closing (ASAP7 at
 20,000 cells and more) report that flat timing of a top read hold inside a
 block 4 to 6 ps worse than the block alone, and advise leaving that margin
-in the block. Four of these blocks sit in each die's top, so the ECO now
-repairs hold at the fast corner to 10 ps, the margin that the hold repair
-at global route already uses, in every mode that has less. This record
+in the block. Four of these blocks sit in each die's top, so a trial had
+the ECO repair hold at the fast corner to 10 ps, the margin that the hold
+repair at global route already uses, in every mode that has less. This record
 covers the count that led to the change, a trial on eco-16's result
 (eco-17), and ``make signoff`` of the changed scripts from an empty build
 folder on a fresh clone (route-10 to signoff-16). The rebuild repeated
@@ -43,10 +43,10 @@ func.
 The change
 ==========
 
-In the ECO's repair session (``flow/scripts/eco.tcl``) a mode is now
+In the trial's ECO repair session (``flow/scripts/eco.tcl``) a mode is
 repaired for hold, with the HB delay cells, to 10 ps wherever its worst
-hold slack at FF is below 10 ps. Before, it was repaired only where it
-missed hold, to 5 ps. Nothing else changed.
+hold slack at FF is below 10 ps. The flow repairs a mode only where it
+misses hold, to 5 ps. Nothing else changed.
 
 Trial on eco-16 (eco-17)
 ========================
@@ -71,11 +71,10 @@ the cleared pins' names without their escapes, so they were not found, and
 its route stopped on one of them (DRT-1231); the second passed them as the
 ECO does.
 
-
 The clean rebuild (route-10, eco-18, final-13)
 ==============================================
 
-The scripts of commit ``1ae2dab`` (this change on top of ``0a64a61``) were
+The scripts of commit ``0a64a61`` with ``runs/eco-18.patch`` applied were
 built with ``make signoff`` at 8 threads from an empty build folder on a
 fresh clone. The first detailed route ran beside the trial's route, and
 the machine's 47 GB held only one of them: it was killed after 22 minutes
@@ -155,13 +154,15 @@ ECO time (min)                    69.3          124.0
 ================================  ============  =============
 
 The trial gained 0.4 ps of worst hold for 11.9 ps of setup, and core skew
-went over its limit (below), so it was not adopted. A repair that holds its margin would have to repair both modes
-before one route, or route only the nets of the new cells, and neither is
-possible in the present flow: a second ``read_sdc`` in one session crashes
-OpenSTA, and the router stops on pins without access when only those nets
-are cleared (``route_fifth.rst``). The block's worst hold therefore stays
-+5.1 ps at FF, within the 4 to 6 ps that a flat top can lose, and
-``doc/integration.rst`` asks the top to time the block flat.
+went over its limit (below), so it was not adopted. A repair that keeps
+its margin would have to repair both modes before one route, or route
+only the nets of the new cells. Neither has worked in this flow: a second
+``read_sdc`` in one session crashes OpenSTA, and the router stopped on a
+pin without access when only the new cells' nets were cleared
+(``route_fifth.rst``). A larger repair margin, which the reroutes would
+then erode, was not tried. The block's worst hold stays +5.1 ps at FF,
+within the 4 to 6 ps that a flat top can lose, and ``doc/integration.rst``
+asks the top to time the block flat.
 
 Sign-off of final-13 (signoff-16)
 =================================
@@ -178,11 +179,12 @@ Its ``record`` check passed all 17 items against ``runs/signoff.csv``
 period (23.5 ps) that the check allows.
 
 The project's own checks on final-13 pass, except the clock tree check.
-The reroutes changed the wires beside the clock nets, whose coupling the
-extraction counts, and the latest core register now arrives at 329.8 ps
-at SS in func mode against 326.9 ps on final-12, so core skew with the
-macro clock pins is 81.4 ps against the limit of 80 ps (347.5 ps of
-insertion in shift). Link and ring meet their limits, and the macro clock
+The latest core register now arrives at 329.8 ps at SS in func mode
+against 326.9 ps on final-12, so core skew with the macro clock pins is
+81.4 ps against the limit of 80 ps (347.5 ps of insertion in shift). The
+clock nets kept their wires, so the change most likely comes from the
+rerouted wires beside them, whose coupling the extraction counts. That
+was not traced. Link and ring meet their limits, and the macro clock
 lead is 26.3 ps at FF (26.4 on final-12).
 
 =====================================  ==================  ==================
@@ -196,5 +198,8 @@ clock tree, core skew at SS            78.5 ps, pass       81.4 ps, fail
 scan shift simulation, routed netlist  pass                pass
 =====================================  ==================  ==================
 
-Not run or not judged: the views of final-13 were written by ``make
-signoff`` but are not the hand-off, which stays final-12's (views-7).
+``make signoff`` therefore ended with an error (199.6 minutes after the
+restart). Its views of final-13 (views-8) pass their check, and their own
+sessions without input drivers read shift hold at FF of -4.6 ps with an
+ideal input edge, against -3.2 ps on final-12. They are not the hand-off,
+which stays final-12's (views-7).
