@@ -332,7 +332,9 @@ bridge's receive side grants the adapter one credit per free receive FIFO
 slot, 64 in all, with at most one ``link_rx_credit`` pulse per cycle, and
 grants another each time the core side reads a flit. Credits flow only while
 ``link_tx_active`` and ``link_rx_active`` are both high; when either falls,
-both counters are cleared and neither side sends or grants.
+both counters are cleared and neither side sends or grants. After
+``link_rx_active`` falls, the bridge may still send a flit and grant a credit
+in that cycle and the next. The adapter ignores them.
 
 ``link_tx_active`` falls at the start of a link reset and stays low for at
 least 32 ``link_clk`` cycles. It rises only when the core and link domains are
@@ -451,7 +453,9 @@ Counter                Counts
 ``DATACHECK_ERRORS``   DAT beats whose DataCheck differs from their data
 ``PARITY_ERRORS``      halves that fail their parity when read for emission, and
                        received combined responses whose d2 parity disagrees with
-                       their data
+                       their data. A combined response dropped for its epoch is
+                       not checked. One dropped because its near tag is not
+                       open is.
 ``LINK_RESETS``        starts of a link reset seen by the core domain
 =====================  =========================================================
 
@@ -533,8 +537,9 @@ resource. Where the order is free, the bench must accept every order listed.
    * - Two PassDirty responders
      - The first keeps ownership (the mesh must not do this)
    * - SnpRespDataPtl and an answer other than I from another target
-     - Counted in ``PROTOCOL_ERRORS`` whichever comes first; the entry is
-       partial and the other target is answered I
+     - One count in ``PROTOCOL_ERRORS`` when the entry turns partial, however
+       many earlier answers were other than I, and one for each later answer
+       other than I. The entry is partial and the other targets are answered I
    * - Response for a draining entry
      - Counted in ``LATE_RESPONSES``; the count advances, the data is dropped,
        and the entry is freed at completion without a combined response
@@ -550,6 +555,8 @@ resource. Where the order is free, the bench must accept every order listed.
      - Round robin at message boundaries; the four flits of a combined
        response with data are consecutive; the first message after the
        link-reset flit may be either
+   * - Several combiner entries that complete close together
+     - The order of their combined responses on the link is free
    * - Data buffer write and line read
      - Never in one cycle: a line is read only in a cycle whose merge stage
        holds no DAT beat

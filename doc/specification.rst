@@ -180,8 +180,10 @@ slots: the enables of half 0 in bits 31:0, those of half 1 in bits 63:32, and
 zeros in bits 127:64. Each SnpRespDataPtl beat writes the 32 enables of its
 half. The owner's Resp is kept in ``owner_resp``. In a partial entry, a
 response from another target with a Resp other than I is a protocol error, and
-so is an earlier recorded state other than I when the entry turns partial. Both
-are counted in ``PROTOCOL_ERRORS`` and change nothing else.
+so is an earlier recorded state other than I when the entry turns partial.
+Turning partial counts one in ``PROTOCOL_ERRORS``, however many earlier states
+were other than I, and each later answer other than I counts one. Neither
+changes anything else.
 
 Data buffer
 -----------
@@ -722,11 +724,17 @@ The SDC clock names equal the port names, and the three functional clocks are
 asynchronous to each other. Each domain root has a ``clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is 1. The two modes are ``func``
 (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en``
-1). With ``test_mode`` 1 and ``scan_en`` 0 (capture) every domain runs its
-normal function on ``scan_clk`` and ignores the functional clocks, so you can
-run traffic through the ports at the scan clock's rate. Every crossing goes through a two-clock FIFO with Gray pointers, a
-two-flop ``sync_cell``, or a four-phase request and acknowledge whose data is
-held until it is acknowledged.
+1). Capture (``test_mode`` 1, ``scan_en`` 0) is not a functional mode. The
+resets are held inactive in it, and no constraints cover it. Every crossing
+goes through a two-clock FIFO with Gray pointers, a two-flop ``sync_cell``, or
+a four-phase request and acknowledge whose data is held until it is
+acknowledged.
+
+The function does not depend on the ratio of the three functional clocks,
+because every crossing is one of these. Throughput, latency and every bound
+given in cycles of one clock (such as "within 8 ``ring_clk`` cycles") hold at
+the rated periods of the table above, which are the periods the testbench
+runs.
 
 Resets
 ======
@@ -771,7 +779,8 @@ All four domains are reset, both mesh directions are in STOP, both link
 actives are low, the epoch is 0, the configuration takes its reset values,
 and all counters are 0. After ``por_n`` rises the combiner clears the 128
 accumulator rows (128 core cycles), and the link side runs one FIFO clear
-before it raises ``link_tx_active``. Once the core domain has left reset, the
+before it raises ``link_tx_active``. The first FIFO clear is a link reset, so
+once the link is up the epoch is 1 and ``LINK_RESETS`` reads 1. Once the core domain has left reset, the
 mesh port raises ``mesh_tx_linkactivereq`` and acknowledges an RX activation
 request.
 
