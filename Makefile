@@ -39,7 +39,7 @@ FINAL_INPUTS := $(STAMP_DIR)/eco flow/scripts/final_report.tcl
 CTS_HOOKS := PRE_CTS_TCL=$(CURDIR)/flow/scripts/clock_tree.tcl POST_CTS_TCL=$(CURDIR)/flow/scripts/post_cts.tcl
 FINAL_HOOKS := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report.tcl
 
-.PHONY: model synth outline floorplan global_place place scan cts grt grt-report route eco final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
+.PHONY: model synth floorplan global_place place scan cts grt grt-report route eco final signoff flow-checks ci-flow placement-report route-estimate layout-image clean-flow
 .PHONY: gds-image worst-paths views views-test macro-leads ci ci-function reset-x utilization vt-mix hold-buffers clock-tree own-checks scan-shift
 
 # The test command: sign-off's function checks and the flow through global
@@ -62,11 +62,6 @@ synth:
 	$(STAGE) synth $(RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
 	  sh -c '$(ORFS) clean_synth && $(ORFS) synth'
 	@grep -E "Chip area for top module|cells$$" $(REPORTS)/synth_stat.txt | tail -2
-
-# Write flow/outline.mk from the first synthesis. The outline is then fixed
-# and committed, so this runs only by hand.
-outline: synth
-	RESULTS_DIR=$(RESULTS) OUTLINE_FILE=flow/outline.mk openroad -no_init -exit flow/scripts/outline.tcl
 
 floorplan: synth
 	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb $(FLOORPLAN_INPUTS) -- \

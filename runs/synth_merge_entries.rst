@@ -40,7 +40,10 @@ The synthesis at 8 entries gave::
       56867 1.55E+04 cells
    Chip area for top module '\gorlitz_sab': 15453.210600
 
-that is 56,843 standard cells and about 7,100 um2. The outline is derived from
-this synthesis (``flow/outline.mk``, written by ``make outline``).
+that is 56,843 standard cells and about 7,100 um2. The outline had been derived
+from the first synthesis, at 16 entries (62,413 cells, 8,165.6 um2), and was
+kept. At 8 entries the synthesized netlist fills 51.3% of that core with the
+macros, and the floorplan's netlist after the scan swap and tie cells 53.7%,
+which is the figure that the floorplan check holds to 54%.
 
 Not checked here: timing, which the placement runs judge.

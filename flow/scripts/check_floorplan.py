@@ -1,8 +1,8 @@
 """Gorlitz-SAB floorplan check."""
 
 # Run with OpenROAD's Python:
-#   openroad -python -exit flow/scripts/check_floorplan.py --odb PLACED.odb [--chains]
-#   openroad -python -exit flow/scripts/check_floorplan.py --def PLACED.def [--chains]
+#   openroad -python -exit flow/scripts/check_floorplan.py --odb PLACED.odb [--floorplan 2_floorplan.odb] [--chains]
+#   openroad -python -exit flow/scripts/check_floorplan.py --def PLACED.def --floorplan 2_floorplan.odb [--chains]
 
 import argparse
 import os
@@ -18,8 +18,9 @@ MACROS = ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64", "fakeregfil
 UTILIZATION = 54.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-# The outline rounds up to whole rows and sites, which costs under half a
-# point of planned utilization.
+# The planned figure is the starting utilization: the netlist that the
+# floorplan places (after the scan swap and tie cells) with the macros, over
+# the fixed core. Taps are left out, since they belong to the rows.
 PLANNED_TOLERANCE = 0.5
 # After placement the scan swap (about 2.3 points at 9,000 flops), port
 # buffers and repair buffers (about 4) and taps (0.2) come on top of the
@@ -132,7 +133,29 @@ def check_outline(block, settings, dbu, from_def):
     return core
 
 
-def check_utilization(block, settings, core, dbu):
+def floorplan_areas(path):
+    """Standard-cell and macro area of the floorplan's netlist, in um2."""
+    if not os.path.isfile(path):
+        check(False, f"floorplan database {path} found")
+        return None
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    cells = macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macros += area
+        elif master.getType() == "CORE_WELLTAP" or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        else:
+            cells += area
+    return cells, macros
+
+
+def check_utilization(block, floorplan_path, core, dbu):
     print("utilization")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -146,11 +169,13 @@ def check_utilization(block, settings, core, dbu):
             cells += area
         if not inst.isPlaced():
             unplaced += 1
-    planned_cells = float(settings.get("PLANNED_CELL_AREA", "0"))
-    planned = 100 * (planned_cells + macros) / core_area
+    planned_areas = floorplan_areas(floorplan_path)
+    if planned_areas:
+        planned = 100 * sum(planned_areas) / core_area
+        check(abs(planned - UTILIZATION) <= PLANNED_TOLERANCE,
+              f"planned utilization {planned:.2f}% ({planned_areas[0]:.0f} um2 cells and {planned_areas[1]:.0f} um2 "
+              f"macros in {os.path.basename(floorplan_path)}) within {PLANNED_TOLERANCE} of {UTILIZATION}%")
     placed = 100 * (cells + macros) / core_area
-    check(abs(planned - UTILIZATION) <= PLANNED_TOLERANCE,
-          f"planned utilization {planned:.2f}% within {PLANNED_TOLERANCE} of {UTILIZATION}%")
     check(UTILIZATION - PLANNED_TOLERANCE <= placed <= PLACED_MAX,
           f"placed utilization {placed:.2f}% ({cells:.0f} um2 cells and taps, {macros:.0f} um2 macros) "
           f"within {UTILIZATION - PLANNED_TOLERANCE}% to {PLACED_MAX}%")
@@ -427,6 +452,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--layout", default="flow/layout.mk")
     parser.add_argument("--outline", default="flow/outline.mk")
+    parser.add_argument("--floorplan", help="the floorplan's database (default: 2_floorplan.odb beside --odb)")
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
     arguments = parser.parse_args()
 
@@ -435,7 +461,9 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     print(f"check_floorplan: {arguments.odb or arguments.def_file}")
     core = check_outline(block, settings, dbu, arguments.def_file is not None)
-    check_utilization(block, settings, core, dbu)
+    source = arguments.odb or arguments.def_file
+    floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(os.path.abspath(source)), "2_floorplan.odb")
+    check_utilization(block, floorplan_path, core, dbu)
     check_macros(block, core, dbu)
     check_taps(block, dbu)
     check_pins(block, core, dbu)

@@ -47,8 +47,11 @@ place-8 has used, is fixed with it:
 | Die | 225.558 | 142.830 | 32,216.5 |
 | Core | 221.238 | 138.510 | 30,643.7 |
 
-The core is 1.597:1, and 53.9% of it is planned for the 24 macros and the
-synthesized cells. A later RTL change needs a reason from a report, a review or
+The core is 1.597:1. The 54% counts the netlist that the floorplan places,
+after the scan swap and tie cells, with the 24 macros: 8,102 um2 of cells and
+8,353 um2 of macros fill 53.7% of the core. The synthesized netlist alone
+(7,359 um2) fills 51.3%. The floorplan check reads the floorplan's database
+for this figure and fails outside 53.5% to 54.5%. A later RTL change needs a reason from a report, a review or
 a failing test, named in its commit.
 
 ## Targets and measured results
