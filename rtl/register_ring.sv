@@ -113,14 +113,12 @@ module register_ring
     end
   end
 
+  // forward in every reset state
+  // The output flops have no reset, so a power-on reset forwards bytes
+  // exactly as a ring reset does.
   always_ff @(posedge ring_clock) begin
-    if (ring_por) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= 8'h00;
-    end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_data  <= out_next;
-    end
+    ring_out_valid <= ring_in_valid;
+    ring_out_data  <= out_next;
   end
 
   // read the addressed register

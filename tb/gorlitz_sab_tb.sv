@@ -3086,6 +3086,63 @@ module gorlitz_sab_tb;
       drain("power_on", 12000);
       check_credit_balance("power_on");
       check_counters("power_on", 1);
+      ring_forward_in_power_on();
+    endtask
+
+    // pass three packets through the ring node while por_n alone is low
+    // Each byte must leave one ring cycle after it arrives, unchanged, as in a ring reset.
+    task ring_forward_in_power_on();
+      logic [7:0] sent [$];
+      int forwarded;
+      int wrong;
+      string first_wrong;
+      $display("bench: power_on por_n alone with ring packets");
+      por_n = 0;
+      cfg = reset_config();
+      bench_power_reset();
+      rx_want_run = 0;
+      partner_want_active = 0;
+      ring_cycles(RESET_GRACE);
+
+      // queue a read and a write for this node and a read for a later one
+      ring_received.delete();
+      ring_queue_packet(RING_READ, 6'd0, REG_ID, 32'h0);
+      ring_queue_packet(RING_WRITE, 6'd0, REG_MERGE_TIMEOUT, 32'h0000_0033);
+      ring_queue_packet(RING_READ, 6'd2, REG_CTRL, 32'hA5C3_0F96);
+      foreach (ring_send_queue[i]) begin
+        if (ring_send_queue[i] != RING_IDLE) begin
+          sent.push_back(8'(ring_send_queue[i]));
+        end
+      end
+
+      // compare the outputs with the inputs that they follow, in every cycle
+      forwarded = 0;
+      wrong = 0;
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        ring_cycles(1);
+        if (ring_out_valid !== ring_in_valid || (ring_in_valid && ring_out_data !== ring_in_data)) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("in %0d %02h, out %0d %02h", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+          end
+          wrong++;
+        end else if (ring_out_valid) begin
+          forwarded++;
+        end
+      end
+      bench_check(wrong == 0 && forwarded == 18,
+                  $sformatf("power_on: with por_n low %0d of 18 ring bytes forwarded, %0d cycles differ (first: %s)",
+                            forwarded, wrong, first_wrong));
+      bench_check(ring_received.size() == 18 && ring_received == sent,
+                  $sformatf("power_on: with por_n low %0d ring bytes came out, 18 sent", ring_received.size()));
+
+      // release and read the reset configuration
+      por_n = 1;
+      rx_want_run = 1;
+      partner_want_active = 1;
+      ring_cycles(3);
+      bring_up("power_on por_n alone");
+      expect_register(REG_MERGE_TIMEOUT, 32'h20, "power_on after por_n alone");
+      wait_config("power_on after por_n alone");
     endtask
 
     task test_registers();
