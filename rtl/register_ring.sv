@@ -47,6 +47,7 @@ module register_ring
   logic                        write_now;
   logic [11:0]                 write_value;
   logic [31:0]                 read_value;
+  logic [23:0]                 read_rest;
   logic [7:0]                  out_next;
   logic                        config_pending;
   logic                        config_ack_core_synced;
@@ -91,6 +92,7 @@ module register_ring
       end
       if (byte_index == 3'd2) begin
         write_value[7:0] <= ring_in_data;
+        read_rest        <= read_value[31:8];
       end
       if (byte_index == 3'd3) begin
         write_value[11:8] <= ring_in_data[3:0];
@@ -109,7 +111,11 @@ module register_ring
       end
     end else if (!ring_rst && ring_in_valid && byte_index >= 3'd2 && byte_index <= 3'd5
                  && taking && taken_op == OP_READ) begin
-      out_next = read_value[8*(byte_index-3'd2) +: 8];
+      if (byte_index == 3'd2) begin
+        out_next = read_value[7:0];
+      end else begin
+        out_next = read_rest[8*(byte_index-3'd3) +: 8];
+      end
     end
   end
 
@@ -122,6 +128,9 @@ module register_ring
   end
 
   // read the addressed register
+  // Byte 2 is sent from the register and bytes 3 to 5 from a copy taken in
+  // the same cycle, so a status snapshot that lands during the packet cannot
+  // mix two values in one read.
   always_comb begin
     read_value = 32'h0;
     case (address)

@@ -19,6 +19,7 @@ module gorlitz_sab_tb;
   localparam int DEACTIVATE_LIMIT = 400;
   localparam int MERGE_WINDOW_ENTRIES = 8;
   localparam real SCAN_PERIOD = 10.0;
+  localparam int MOVING_COUNTER_EVENTS = 4000;
 
   // Bench state that the test sequences write is public, because Verilator otherwise drops a
   // write made in a class method when the method waits in a loop and writes the variable again.
@@ -3245,6 +3246,59 @@ module gorlitz_sab_tb;
       check_credit_balance("registers");
       check_counters("registers", 1);
       scan_clock_phase();
+      counter_reads_while_moving();
+    endtask
+
+    // read PROTOCOL_ERRORS back to back while snoops for another quadrant arrive every core cycle
+    // A read that mixes two snapshots jumps ahead of the events sent or falls back.
+    task counter_reads_while_moving();
+      snp_flit_t s;
+      logic [31:0] value;
+      int previous;
+      int sent_so_far;
+      int reads;
+      int wrong;
+      string first_wrong;
+      longint start_cycle;
+      $display("bench: registers counter reads while it moves");
+      counters_baseline();
+      start_cycle = core_cycle;
+
+      // queue the snoops, each a protocol error
+      s = '0;
+      s.src_id = homes[0];
+      s.opcode = 5'd1;
+      for (int i = 0; i < MOVING_COUNTER_EVENTS; i++) begin
+        s.txn_id = TXN_ID_BITS'(i);
+        s.addr = LINE_ADDR_BITS'(i);
+        s.tgt_id = {cfg.far_quadrant ^ 2'b01, 5'(i)};
+        home_queue.push_back(s);
+        home_ready.push_back(core_cycle);
+        home_kind.push_back(HOME_FOREIGN);
+      end
+
+      // read until the last snoop has been sent
+      previous = base_protocol_errors + model.expected_protocol_errors;
+      reads = 0;
+      wrong = 0;
+      while (home_queue.size() > 0) begin
+        ring_read(REG_PROTOCOL_ERRORS, value);
+        sent_so_far = base_protocol_errors + model.expected_protocol_errors;
+        if (int'(value) < previous || int'(value) > sent_so_far) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("read %0d gave %04h after %04h with %04h events sent", reads, value, previous, sent_so_far);
+          end
+          wrong++;
+        end
+        previous = int'(value);
+        reads++;
+      end
+      $display("bench: registers %0d reads of a moving counter, %0d events in %0d core cycles", reads, MOVING_COUNTER_EVENTS,
+               core_cycle - start_cycle);
+      bench_check(wrong == 0, $sformatf("registers: %0d of %0d reads of a moving counter out of order (first: %s)",
+                                        wrong, reads, first_wrong));
+      drain("registers moving counter", 3000);
+      check_counters("registers moving counter", 1);
     endtask
 
     // traffic with every domain on scan_clk
