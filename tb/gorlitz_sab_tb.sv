@@ -19,6 +19,7 @@ module gorlitz_sab_tb;
   localparam int DEACTIVATE_LIMIT = 400;
   localparam int MERGE_WINDOW_ENTRIES = 8;
   localparam real SCAN_PERIOD = 10.0;
+  localparam int MOVING_COUNTER_EVENTS = 4000;
 
   // Bench state that the test sequences write is public, because Verilator otherwise drops a
   // write made in a class method when the method waits in a loop and writes the variable again.
@@ -3086,6 +3087,63 @@ module gorlitz_sab_tb;
       drain("power_on", 12000);
       check_credit_balance("power_on");
       check_counters("power_on", 1);
+      ring_forward_in_power_on();
+    endtask
+
+    // pass three packets through the ring node while por_n alone is low
+    // Each byte must leave one ring cycle after it arrives, unchanged, as in a ring reset.
+    task ring_forward_in_power_on();
+      logic [7:0] sent [$];
+      int forwarded;
+      int wrong;
+      string first_wrong;
+      $display("bench: power_on por_n alone with ring packets");
+      por_n = 0;
+      cfg = reset_config();
+      bench_power_reset();
+      rx_want_run = 0;
+      partner_want_active = 0;
+      ring_cycles(RESET_GRACE);
+
+      // queue a read and a write for this node and a read for a later one
+      ring_received.delete();
+      ring_queue_packet(RING_READ, 6'd0, REG_ID, 32'h0);
+      ring_queue_packet(RING_WRITE, 6'd0, REG_MERGE_TIMEOUT, 32'h0000_0033);
+      ring_queue_packet(RING_READ, 6'd2, REG_CTRL, 32'hA5C3_0F96);
+      foreach (ring_send_queue[i]) begin
+        if (ring_send_queue[i] != RING_IDLE) begin
+          sent.push_back(8'(ring_send_queue[i]));
+        end
+      end
+
+      // compare the outputs with the inputs that they follow, in every cycle
+      forwarded = 0;
+      wrong = 0;
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        ring_cycles(1);
+        if (ring_out_valid !== ring_in_valid || (ring_in_valid && ring_out_data !== ring_in_data)) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("in %0d %02h, out %0d %02h", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+          end
+          wrong++;
+        end else if (ring_out_valid) begin
+          forwarded++;
+        end
+      end
+      bench_check(wrong == 0 && forwarded == 18,
+                  $sformatf("power_on: with por_n low %0d of 18 ring bytes forwarded, %0d cycles differ (first: %s)",
+                            forwarded, wrong, first_wrong));
+      bench_check(ring_received.size() == 18 && ring_received == sent,
+                  $sformatf("power_on: with por_n low %0d ring bytes came out, 18 sent", ring_received.size()));
+
+      // release and read the reset configuration
+      por_n = 1;
+      rx_want_run = 1;
+      partner_want_active = 1;
+      ring_cycles(3);
+      bring_up("power_on por_n alone");
+      expect_register(REG_MERGE_TIMEOUT, 32'h20, "power_on after por_n alone");
+      wait_config("power_on after por_n alone");
     endtask
 
     task test_registers();
@@ -3188,6 +3246,59 @@ module gorlitz_sab_tb;
       check_credit_balance("registers");
       check_counters("registers", 1);
       scan_clock_phase();
+      counter_reads_while_moving();
+    endtask
+
+    // read PROTOCOL_ERRORS back to back while snoops for another quadrant arrive every core cycle
+    // A read that mixes two snapshots jumps ahead of the events sent or falls back.
+    task counter_reads_while_moving();
+      snp_flit_t s;
+      logic [31:0] value;
+      int previous;
+      int sent_so_far;
+      int reads;
+      int wrong;
+      string first_wrong;
+      longint start_cycle;
+      $display("bench: registers counter reads while it moves");
+      counters_baseline();
+      start_cycle = core_cycle;
+
+      // queue the snoops, each a protocol error
+      s = '0;
+      s.src_id = homes[0];
+      s.opcode = 5'd1;
+      for (int i = 0; i < MOVING_COUNTER_EVENTS; i++) begin
+        s.txn_id = TXN_ID_BITS'(i);
+        s.addr = LINE_ADDR_BITS'(i);
+        s.tgt_id = {cfg.far_quadrant ^ 2'b01, 5'(i)};
+        home_queue.push_back(s);
+        home_ready.push_back(core_cycle);
+        home_kind.push_back(HOME_FOREIGN);
+      end
+
+      // read until the last snoop has been sent
+      previous = base_protocol_errors + model.expected_protocol_errors;
+      reads = 0;
+      wrong = 0;
+      while (home_queue.size() > 0) begin
+        ring_read(REG_PROTOCOL_ERRORS, value);
+        sent_so_far = base_protocol_errors + model.expected_protocol_errors;
+        if (int'(value) < previous || int'(value) > sent_so_far) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("read %0d gave %04h after %04h with %04h events sent", reads, value, previous, sent_so_far);
+          end
+          wrong++;
+        end
+        previous = int'(value);
+        reads++;
+      end
+      $display("bench: registers %0d reads of a moving counter, %0d events in %0d core cycles", reads, MOVING_COUNTER_EVENTS,
+               core_cycle - start_cycle);
+      bench_check(wrong == 0, $sformatf("registers: %0d of %0d reads of a moving counter out of order (first: %s)",
+                                        wrong, reads, first_wrong));
+      drain("registers moving counter", 3000);
+      check_counters("registers moving counter", 1);
     endtask
 
     // traffic with every domain on scan_clk
