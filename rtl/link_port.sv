@@ -175,9 +175,10 @@ module link_port
   end
 
   // send the flit read in the previous cycle
-  // Gate the valid with the next state, the same term that loads
-  // link_tx_active, so a flit never leaves in the cycle the active falls.
-  // The flit dropped there is discarded with the FIFO by the link reset.
+  // The valid, like the receive credit below, is gated with the next state,
+  // the same term that loads link_tx_active, so neither leaves in the cycle
+  // in which the active falls. The flit dropped there is discarded with the
+  // FIFO by the link reset.
   always_ff @(posedge link_clock) begin
     if (link_rst) begin
       tx_send_pending <= 1'b0;
@@ -206,7 +207,7 @@ module link_port
   end
 
   assign rx_outstanding = rx_granted - rx_read_pointer_q;
-  assign rx_grant       = link_up && rx_outstanding < 7'(FIFO_DEPTH);
+  assign rx_grant       = link_up && state_next == RUN && rx_outstanding < 7'(FIFO_DEPTH);
 
   always_ff @(posedge link_clock) begin
     if (link_rst) begin

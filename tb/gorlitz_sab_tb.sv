@@ -1060,6 +1060,9 @@ module gorlitz_sab_tb;
 
     // credits from the DUT
     if (link_rx_credit) begin
+      if (!link_tx_active) begin
+        bench_fail("link_rx_credit while link_tx_active is low");
+      end
       if (!up && link_down_cycles > 2) begin
         bench_fail("link_rx_credit while the link is down");
       end
@@ -1519,6 +1522,13 @@ module gorlitz_sab_tb;
     discarded_answers.delete();
     partner_reset_state();
     partner_epoch = 0;
+  endfunction
+
+  // take the epoch afresh after link resets that no vector snoop of the bridge separated,
+  // because the model sees only one toggle across them
+  function automatic void forget_epoch();
+    model.epoch_known = 0;
+    model.epoch_must_change = 0;
   endfunction
 
   function automatic bit bench_idle();
@@ -2722,6 +2732,55 @@ module gorlitz_sab_tb;
       check_counters("link enable", 0);
       link_credit_count();
       cut_combined_response();
+      streaming_link_resets();
+    endtask
+
+    // each cause of a link reset while the partner streams vector snoops, so that
+    // link_rx_credit pulses in most link cycles when link_tx_active falls
+    task streaming_link_resets();
+      logic [LINE_ADDR_BITS-1:0] addr;
+      logic [TXN_ID_BITS-1:0] txn;
+      string where;
+
+      // the cut rounds end with two link resets and no vector snoop of the bridge between
+      forget_epoch();
+      for (int cause = 0; cause < 3; cause++) begin
+        where = (cause == 0) ? "streaming link_enable" : (cause == 1) ? "streaming core reset" : "streaming link reset";
+        $display("bench: %s", where);
+
+        // let a vector snoop show the epoch of the last link reset first
+        home_transaction(random_mask(2), -1, 0, cause, addr, txn);
+        drain(where, 3000);
+        partner_vsnp_percent = 100;
+        partner_targets_min = 1;
+        partner_targets_max = 2;
+        traffic(600);
+        case (cause)
+          0: begin
+            ring_write(REG_CTRL, 32'h5);
+            cfg.link_enable = 0;
+            ring_cycles(20);
+            bench_check(!link_tx_active, {where, ": link_tx_active high"});
+            ring_write(REG_CTRL, 32'h7);
+            cfg.link_enable = 1;
+          end
+          1: begin
+            core_reset_pulse(60, 0, 0);
+          end
+          default: begin
+            mesh_must_stay_up = 1;
+            link_cycles(1);
+            link_rst_n = 0;
+            link_cycles(40);
+            link_rst_n = 1;
+          end
+        endcase
+        stop_traffic();
+        wait_link_up(where, 3000);
+        mesh_must_stay_up = 0;
+        drain(where, 12000);
+      end
+      check_credit_balance("streaming");
     endtask
 
     // link and core resets that cut a combined response with data on its way out
