@@ -18,6 +18,7 @@ module clock_reset (
   output logic core_rst,
   output logic link_por,
   output logic link_rst,
+  output logic link_core_rst,
   output logic ring_por,
   output logic ring_rst
 );
@@ -26,6 +27,7 @@ module clock_reset (
   logic core_rst_n_synced;
   logic link_por_n_synced;
   logic link_rst_n_synced;
+  logic link_core_rst_n_synced;
   logic ring_por_n_synced;
   logic ring_rst_n_synced;
   logic core_por_q;
@@ -82,6 +84,15 @@ module clock_reset (
     .q   (link_rst_n_synced)
   );
 
+  // synchronize the core reset input for the link side as well
+  // The link side must leave RUN before the core domain is in reset, and the
+  // core domain's own signals reach it only after that.
+  sync_cell u_link_core_rst_sync (
+    .clk (link_clock),
+    .d   (core_rst_n),
+    .q   (link_core_rst_n_synced)
+  );
+
   sync_cell u_ring_por_sync (
     .clk (ring_clock),
     .d   (por_n),
@@ -116,6 +127,7 @@ module clock_reset (
   assign core_rst = core_rst_q && !test_mode;
   assign link_por = link_por_q && !test_mode;
   assign link_rst = link_rst_q && !test_mode;
+  assign link_core_rst = !link_core_rst_n_synced && !test_mode;
   assign ring_por = ring_por_q && !test_mode;
   assign ring_rst = ring_rst_q && !test_mode;
 

@@ -74,6 +74,7 @@ module gorlitz_sab
   logic core_rst;
   logic link_por;
   logic link_rst;
+  logic link_core_rst;
   logic ring_por;
   logic ring_rst;
 
@@ -192,24 +193,25 @@ module gorlitz_sab
   assign scan_out = '0;
 
   clock_reset u_clock_reset (
-    .core_clk   (core_clk),
-    .link_clk   (link_clk),
-    .ring_clk   (ring_clk),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .por_n      (por_n),
-    .core_rst_n (core_rst_n),
-    .link_rst_n (link_rst_n),
-    .ring_rst_n (ring_rst_n),
-    .core_clock (core_clock),
-    .link_clock (link_clock),
-    .ring_clock (ring_clock),
-    .core_por   (core_por),
-    .core_rst   (core_rst),
-    .link_por   (link_por),
-    .link_rst   (link_rst),
-    .ring_por   (ring_por),
-    .ring_rst   (ring_rst)
+    .core_clk      (core_clk),
+    .link_clk      (link_clk),
+    .ring_clk      (ring_clk),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .por_n         (por_n),
+    .core_rst_n    (core_rst_n),
+    .link_rst_n    (link_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .core_clock    (core_clock),
+    .link_clock    (link_clock),
+    .ring_clock    (ring_clock),
+    .core_por      (core_por),
+    .core_rst      (core_rst),
+    .link_por      (link_por),
+    .link_rst      (link_rst),
+    .link_core_rst (link_core_rst),
+    .ring_por      (ring_por),
+    .ring_rst      (ring_rst)
   );
 
   pass_through u_pass_through (
@@ -427,6 +429,7 @@ module gorlitz_sab
     .core_rst         (core_rst),
     .link_clock       (link_clock),
     .link_rst         (link_rst),
+    .link_core_rst    (link_core_rst),
     .link_enable      (link_config.link_enable),
     .link_tx_valid    (link_tx_valid),
     .link_tx_flit     (link_tx_flit),

@@ -7,6 +7,7 @@ module link_interface
   input  logic                 core_rst,
   input  logic                 link_clock,
   input  logic                 link_rst,
+  input  logic                 link_core_rst,
   input  logic                 link_enable,
 
   output logic                 link_tx_valid,
@@ -151,6 +152,7 @@ module link_interface
   link_port u_link_port (
     .link_clock        (link_clock),
     .link_rst          (link_rst),
+    .link_core_rst     (link_core_rst),
     .link_enable       (link_enable),
     .link_tx_valid     (link_tx_valid),
     .link_tx_flit      (link_tx_flit),

@@ -5,6 +5,7 @@ module link_port
 (
   input  logic                 link_clock,
   input  logic                 link_rst,
+  input  logic                 link_core_rst,
   input  logic                 link_enable,
 
   output logic                 link_tx_valid,
@@ -48,6 +49,7 @@ module link_port
   logic [1:0]  release_count;
   logic        acknowledge_synced;
   logic        restart_synced;
+  logic        restart;
   logic        rx_valid_pin;
   logic [FLIT_BITS-1:0] rx_flit_pin;
   logic        tx_credit_pin;
@@ -109,24 +111,31 @@ module link_port
   // acknowledge falls, because a core reset drops the acknowledge and raises
   // restart_request at one edge and their synchronizers may resolve a cycle
   // apart.
+  // The core reset input, synchronized on the link clock, restarts the clear
+  // as well, because restart_request rises only after the core domain is in
+  // reset. The pin reaches this state machine within two link cycles, sooner
+  // than the core domain enters reset at the third core edge, so RUN is never
+  // entered during a core reset.
+  assign restart = restart_synced || link_core_rst;
+
   always_comb begin
     state_next = state;
     case (state)
       CLEAR: begin
-        if (acknowledge_synced && !restart_synced && tx_remote_zero && rx_remote_zero
+        if (acknowledge_synced && !restart && tx_remote_zero && rx_remote_zero
             && clear_timer == 5'd31 && link_enable) begin
           state_next = RELEASE;
         end
       end
       RELEASE: begin
-        if (restart_synced) begin
+        if (restart) begin
           state_next = CLEAR;
         end else if (!acknowledge_synced && release_count == 2'd2) begin
           state_next = RUN;
         end
       end
       default: begin
-        if (restart_synced || partner_fell || !link_enable) begin
+        if (restart || partner_fell || !link_enable) begin
           state_next = CLEAR;
         end
       end

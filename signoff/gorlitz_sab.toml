@@ -88,9 +88,9 @@ reason = "The power-on reset is asynchronous and enters each domain through its 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clock_reset.u_core_rst_sync.stage1"]
+to = ["u_clock_reset.u_core_rst_sync.stage1", "u_clock_reset.u_link_core_rst_sync.stage1"]
 modes = ["func"]
-reason = "The core domain reset is asynchronous and enters through a two-flop sync_cell on the core clock."
+reason = "The core domain reset is asynchronous and enters through a two-flop sync_cell on the core clock. A second two-flop sync_cell on the link clock lets the link side leave RUN before the core domain is in reset."
 
 [[crossing]]
 scheme = "reset"

@@ -1047,6 +1047,9 @@ module gorlitz_sab_tb;
     if (link_tx_active && !trace_rise_seen && dut_low_cycles > 0 && dut_low_cycles < 32) begin
       bench_fail($sformatf("link_tx_active low for only %0d link cycles", dut_low_cycles));
     end
+    if (link_tx_active && !trace_rise_seen && core_reset_link_cycles >= RESET_GRACE) begin
+      bench_fail($sformatf("link_tx_active rose %0d link cycles into a core reset", core_reset_link_cycles));
+    end
     trace_rise_seen = link_tx_active;
     dut_low_cycles = link_tx_active ? 0 : dut_low_cycles + 1;
     if (!link_up && up) begin
@@ -2915,6 +2918,47 @@ module gorlitz_sab_tb;
       check_credit_balance("partner reset");
       bench_check(model.expected_old_epoch_drops >= 1, "partner reset: the late combined response was not of the old epoch");
       check_counters("partner reset", 1);
+      core_reset_in_clear();
+    endtask
+
+    // a short core reset near the end of the clear that a partner reset started
+    task core_reset_in_clear();
+      int waited;
+      for (int offset = 30; offset <= 38; offset++) begin
+        partner_want_active = 0;
+        waited = 0;
+        while (link_tx_active && waited < 100) begin
+          link_cycles(1);
+          waited++;
+        end
+        bench_check(!link_tx_active, "core reset in clear: link_tx_active still high after the partner reset");
+        link_cycles(4);
+        partner_want_active = 1;
+        link_cycles(offset - 4);
+        core_rst_n = 0;
+        $display("bench: core reset %0d link cycles into the clear", offset);
+        core_cycles(8 + 3 * (offset % 5));
+        core_rst_n = 1;
+        waited = 0;
+        while (!(mesh_tx_linkactivereq && tx_ack) && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench_check(mesh_tx_linkactivereq && tx_ack, "core reset in clear: mesh TX direction not active again");
+        wait_link_up("core reset in clear", 3000);
+      end
+
+      // Each core reset here follows the core side's acknowledge, so it is a second link
+      // reset with its own epoch toggle and count, while the partner sees the link go down
+      // once. Take the epoch and the counts afresh.
+      forget_epoch();
+      counters_baseline();
+      start_mixed_traffic();
+      traffic(600);
+      stop_traffic();
+      drain("core reset in clear", 12000);
+      check_credit_balance("core reset in clear");
+      check_counters("core reset in clear", 0);
     endtask
 
     task test_ring_reset();

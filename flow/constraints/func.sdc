@@ -114,8 +114,8 @@ set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports por_n]
 # por_n is asynchronous to every clock
 set_false_path -hold -from [get_ports por_n]
-# core_rst_n resets the core domain: bounded by the core period
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n resets the core domain and restarts the link side: bounded by the link period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 # link_rst_n resets the link domain: bounded by the link period
