@@ -1048,6 +1048,9 @@ module gorlitz_sab_tb;
     if (link_tx_active && !trace_rise_seen && dut_low_cycles > 0 && dut_low_cycles < 32) begin
       bench_fail($sformatf("link_tx_active low for only %0d link cycles", dut_low_cycles));
     end
+    if (link_tx_active && !trace_rise_seen && core_reset_link_cycles >= RESET_GRACE) begin
+      bench_fail($sformatf("link_tx_active rose %0d link cycles into a core reset", core_reset_link_cycles));
+    end
     trace_rise_seen = link_tx_active;
     dut_low_cycles = link_tx_active ? 0 : dut_low_cycles + 1;
     if (!link_up && up) begin
@@ -1061,6 +1064,9 @@ module gorlitz_sab_tb;
 
     // credits from the DUT
     if (link_rx_credit) begin
+      if (!link_tx_active) begin
+        bench_fail("link_rx_credit while link_tx_active is low");
+      end
       if (!up && link_down_cycles > 2) begin
         bench_fail("link_rx_credit while the link is down");
       end
@@ -1520,6 +1526,13 @@ module gorlitz_sab_tb;
     discarded_answers.delete();
     partner_reset_state();
     partner_epoch = 0;
+  endfunction
+
+  // take the epoch afresh after link resets that no vector snoop of the bridge separated,
+  // because the model sees only one toggle across them
+  function automatic void forget_epoch();
+    model.epoch_known = 0;
+    model.epoch_must_change = 0;
   endfunction
 
   function automatic bit bench_idle();
@@ -2723,6 +2736,55 @@ module gorlitz_sab_tb;
       check_counters("link enable", 0);
       link_credit_count();
       cut_combined_response();
+      streaming_link_resets();
+    endtask
+
+    // each cause of a link reset while the partner streams vector snoops, so that
+    // link_rx_credit pulses in most link cycles when link_tx_active falls
+    task streaming_link_resets();
+      logic [LINE_ADDR_BITS-1:0] addr;
+      logic [TXN_ID_BITS-1:0] txn;
+      string where;
+
+      // the cut rounds end with two link resets and no vector snoop of the bridge between
+      forget_epoch();
+      for (int cause = 0; cause < 3; cause++) begin
+        where = (cause == 0) ? "streaming link_enable" : (cause == 1) ? "streaming core reset" : "streaming link reset";
+        $display("bench: %s", where);
+
+        // let a vector snoop show the epoch of the last link reset first
+        home_transaction(random_mask(2), -1, 0, cause, addr, txn);
+        drain(where, 3000);
+        partner_vsnp_percent = 100;
+        partner_targets_min = 1;
+        partner_targets_max = 2;
+        traffic(600);
+        case (cause)
+          0: begin
+            ring_write(REG_CTRL, 32'h5);
+            cfg.link_enable = 0;
+            ring_cycles(20);
+            bench_check(!link_tx_active, {where, ": link_tx_active high"});
+            ring_write(REG_CTRL, 32'h7);
+            cfg.link_enable = 1;
+          end
+          1: begin
+            core_reset_pulse(60, 0, 0);
+          end
+          default: begin
+            mesh_must_stay_up = 1;
+            link_cycles(1);
+            link_rst_n = 0;
+            link_cycles(40);
+            link_rst_n = 1;
+          end
+        endcase
+        stop_traffic();
+        wait_link_up(where, 3000);
+        mesh_must_stay_up = 0;
+        drain(where, 12000);
+      end
+      check_credit_balance("streaming");
     endtask
 
     // link and core resets that cut a combined response with data on its way out
@@ -2857,6 +2919,47 @@ module gorlitz_sab_tb;
       check_credit_balance("partner reset");
       bench_check(model.expected_old_epoch_drops >= 1, "partner reset: the late combined response was not of the old epoch");
       check_counters("partner reset", 1);
+      core_reset_in_clear();
+    endtask
+
+    // a short core reset near the end of the clear that a partner reset started
+    task core_reset_in_clear();
+      int waited;
+      for (int offset = 30; offset <= 38; offset++) begin
+        partner_want_active = 0;
+        waited = 0;
+        while (link_tx_active && waited < 100) begin
+          link_cycles(1);
+          waited++;
+        end
+        bench_check(!link_tx_active, "core reset in clear: link_tx_active still high after the partner reset");
+        link_cycles(4);
+        partner_want_active = 1;
+        link_cycles(offset - 4);
+        core_rst_n = 0;
+        $display("bench: core reset %0d link cycles into the clear", offset);
+        core_cycles(8 + 3 * (offset % 5));
+        core_rst_n = 1;
+        waited = 0;
+        while (!(mesh_tx_linkactivereq && tx_ack) && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench_check(mesh_tx_linkactivereq && tx_ack, "core reset in clear: mesh TX direction not active again");
+        wait_link_up("core reset in clear", 3000);
+      end
+
+      // Each core reset here follows the core side's acknowledge, so it is a second link
+      // reset with its own epoch toggle and count, while the partner sees the link go down
+      // once. Take the epoch and the counts afresh.
+      forget_epoch();
+      counters_baseline();
+      start_mixed_traffic();
+      traffic(600);
+      stop_traffic();
+      drain("core reset in clear", 12000);
+      check_credit_balance("core reset in clear");
+      check_counters("core reset in clear", 0);
     endtask
 
     task test_ring_reset();
