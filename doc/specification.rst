@@ -731,7 +731,11 @@ a four-phase request and acknowledge whose data is held until it is
 acknowledged.
 
 The function does not depend on the ratio of the three functional clocks,
-because every crossing is one of these. Throughput, latency and every bound
+because every crossing is one of these, with one exception. ``link_tx_active``
+stays low through a core reset only while ``link_clk`` is faster than
+``core_clk``, since the link side sees ``core_rst_n`` two ``link_clk`` edges
+after the pin and the core domain enters reset two ``core_clk`` edges after
+it. Throughput, latency and every bound
 given in cycles of one clock (such as "within 8 ``ring_clk`` cycles") hold at
 the rated periods of the table above, which are the periods the testbench
 runs.
@@ -742,8 +746,10 @@ Resets
 Each of ``por_n``, ``core_rst_n``, ``link_rst_n`` and ``ring_rst_n`` is
 asynchronous and active low. Each is sampled by a two-flop synchronizer in the
 domains it resets, followed by one register that drives the domain's reset
-tree, and every datapath and control flop uses a synchronous
-reset, because the ASAP7 scan flops have none. In ``test_mode`` the
+tree. ``core_rst_n`` also passes a two-flop synchronizer on ``link_clk``, which
+takes the link side out of RUN before the core domain is in reset. Every datapath and control flop uses a synchronous
+reset, because the ASAP7 scan flops have none. The ring node's two output
+registers have no reset, so that they forward under every reset. In ``test_mode`` the
 synchronized resets are held inactive. ``por_n`` resets every domain and all
 persistent state. A domain reset alone resets that domain's other state and
 leaves the persistent state as it is.
