@@ -98,9 +98,10 @@ module near_tracker
     end
   end
 
+  // Count an entry freed in the lookup cycle as closed
   always_ff @(posedge core_clk) begin
     if (lookup_fire) begin
-      lookup_open <= entry_open[lookup_tag];
+      lookup_open <= entry_open[lookup_tag] & ~(free_valid & (free_tag == lookup_tag));
     end
   end
 

@@ -44,11 +44,8 @@ module response_expander
   output logic                     parity_error
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    LOOKUP,
-    READ,
-    WAIT_DATA,
     ISSUE,
     SWEEP_LOOKUP,
     SWEEP_READ
@@ -59,6 +56,20 @@ module response_expander
 
   engine_state_t state;
 
+  // Combined response whose lookup has been made, waiting for the entry in issue
+  logic                     front_valid;
+  logic                     front_fetched;
+  logic                     front_open;
+  logic [NEAR_TAG_BITS-1:0] front_tag;
+  logic                   front_has_data;
+  logic                   front_partial;
+  logic [1:0]             front_resp_err;
+  logic                   front_owner_valid;
+  logic [TARGET_BITS-1:0] front_owner;
+  logic [2:0]             front_owner_resp;
+  logic [4*TARGETS-1:0]   front_states;
+  logic [1:0]             front_poison;
+
   // Header of the response being expanded
   logic                   head_has_data;
   logic                   head_partial;
@@ -67,7 +78,6 @@ module response_expander
   logic [TARGET_BITS-1:0] head_owner;
   logic [2:0]             head_owner_resp;
   logic [4*TARGETS-1:0]   head_states;
-  logic                   entry_found;
 
   // Entry under issue, kept through a core reset
   logic                     issue_valid;
@@ -82,6 +92,7 @@ module response_expander
   logic [31:0]  line_check [2];
   logic [31:0]  line_be    [2];
   logic [1:0]   line_poison;
+  logic         line_held;
   logic         data_half;
 
   // Sweep of open entries
@@ -101,16 +112,21 @@ module response_expander
   logic        head_take;
   logic        beat_take;
   logic        head_old;
-  logic        head_accept;
+  logic        head_lookup;
+  logic        front_take;
 
   assign head_in  = cresp_flit_t'(cresp_in.flit);
   assign tail_in  = data_tail_t'(cresp_in.flit);
   assign head_old = head_in.epoch != epoch;
 
-  assign head_accept    = state == IDLE & ~sweep_pending & ~issue_valid;
-  assign cresp_in_ready = active & ~link_reset_start & (rx_in_message | head_old | head_accept);
+  // Take a header only together with its lookup, into an empty front stage. Data beats wait
+  // while the entry in issue still sends the line.
+  assign head_lookup    = ~front_valid & ~sweep_pending & ~(state == IDLE & issue_valid);
+  assign cresp_in_ready = active & ~link_reset_start
+                        & (rx_in_message ? (rx_discard | ~line_held) : (head_old | (head_lookup & lookup_ready)));
   assign head_take      = cresp_in_valid & cresp_in_ready & ~rx_in_message;
   assign beat_take      = cresp_in_valid & cresp_in_ready & rx_in_message;
+  assign front_take     = head_take & ~head_old;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || link_reset_start) begin
@@ -150,25 +166,25 @@ module response_expander
   assign parity_wrong[1] = line_check[1] != tail_in.parity[63:32];
 
   always_ff @(posedge core_clk) begin
-    if (head_take && !head_old) begin
-      line_poison <= head_in.poison;
-    end else if (data_store && rx_beat == 2'd2) begin
-      line_poison <= line_poison | parity_wrong;
+    if (data_store && rx_beat == 2'd2) begin
+      line_poison <= front_poison | parity_wrong;
       line_be[0]  <= tail_in.be[31:0];
       line_be[1]  <= tail_in.be[63:32];
     end
   end
 
-  // Keep the header fields
+  // Keep the header fields of the front stage
   always_ff @(posedge core_clk) begin
-    if (head_take && !head_old) begin
-      head_has_data    <= head_in.has_data;
-      head_partial     <= head_in.partial;
-      head_resp_err    <= head_in.resp_err;
-      head_owner_valid <= head_in.owner_valid;
-      head_owner       <= head_in.owner;
-      head_owner_resp  <= head_in.owner_resp;
-      head_states      <= head_in.states;
+    if (front_take) begin
+      front_tag         <= head_in.near_tag;
+      front_has_data    <= head_in.has_data;
+      front_partial     <= head_in.partial;
+      front_resp_err    <= head_in.resp_err;
+      front_owner_valid <= head_in.owner_valid;
+      front_owner       <= head_in.owner;
+      front_owner_resp  <= head_in.owner_resp;
+      front_states      <= head_in.states;
+      front_poison      <= head_in.poison;
     end
   end
 
@@ -189,18 +205,20 @@ module response_expander
   assign targets_left = |issue_mask;
   assign owner_turn   = (~issue_error | data_half) & head_has_data & head_owner_valid & (target == head_owner);
 
-  // Issue one response per cycle
+  // Issue one response per cycle. The second beat of a data response is offered in any state,
+  // also during a core reset, because the mesh port keeps the direction in RUN for it.
   logic rsp_take;
   logic dat_take;
   logic target_done;
   logic entry_done;
 
   assign rsp_out_valid = active & tx_run & (state == ISSUE) & targets_left & ~owner_turn;
-  assign dat_out_valid = active & tx_run & (state == ISSUE) & targets_left & owner_turn;
+  assign dat_out_valid = data_half | (active & tx_run & (state == ISSUE) & targets_left & owner_turn);
   assign rsp_take      = rsp_out_valid & rsp_out_ready;
   assign dat_take      = dat_out_valid & dat_out_ready;
   assign target_done   = rsp_take | (dat_take & data_half);
-  assign entry_done    = (state == ISSUE) & ((target_done & ~|(issue_mask & ~(TARGETS'(1) << target))) | ~targets_left);
+  assign entry_done    = ((state == ISSUE) | data_half)
+                       & ((target_done & ~|(issue_mask & ~(TARGETS'(1) << target))) | ~targets_left);
 
   assign free_valid = entry_done;
   assign free_tag   = issue_tag;
@@ -231,8 +249,8 @@ module response_expander
   end
 
   // Keep the beat count through a core reset. The line and header registers have no
-  // reset, so a data response cut between its beats sends its second beat first after
-  // the reset, and only then do the error responses follow.
+  // reset, so a data response cut between its beats sends its second beat during the
+  // reset, and the mesh port lowers its request after it.
   always_ff @(posedge core_clk) begin
     if (core_por) begin
       data_half <= 1'b0;
@@ -241,9 +259,51 @@ module response_expander
     end
   end
 
-  // Look up the near tag
-  assign lookup_valid = (state == LOOKUP) | (state == SWEEP_LOOKUP);
-  assign lookup_tag   = issue_tag;
+  // Look up the near tag of a new header straight from the receive register, and the open
+  // tag of the sweep from issue_tag
+  assign lookup_valid = (state == SWEEP_LOOKUP)
+                      | (active & ~link_reset_start & cresp_in_valid & ~rx_in_message & ~head_old & head_lookup);
+  assign lookup_tag   = (state == SWEEP_LOOKUP) ? issue_tag : head_in.near_tag;
+
+  // Hand the front stage to the issue stage. The lookup data stays on the tracker macro's
+  // outputs until then, because no other read is made while the front stage is full.
+  logic front_ready;
+  logic front_open_now;
+  logic front_done;
+  logic transfer;
+  logic front_drop;
+  logic issue_free;
+  logic sweep_load;
+
+  assign front_ready    = front_valid & (front_fetched | lookup_rvalid);
+  assign front_open_now = (front_fetched ? front_open : lookup_open) & ~(free_valid & (free_tag == front_tag));
+  assign front_done     = ~rx_in_message | rx_discard;
+  assign issue_free     = ((state == IDLE) & ~issue_valid) | ((state == ISSUE) & entry_done);
+  assign transfer       = active & ~link_reset_start & front_ready & front_done & front_open_now & issue_free;
+  assign front_drop     = active & ~link_reset_start & front_ready & front_done & ~front_open_now;
+  assign sweep_load     = active & ~link_reset_start & (state == SWEEP_READ) & lookup_rvalid & lookup_open;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || link_reset_start) begin
+      front_valid <= 1'b0;
+    end else if (front_take) begin
+      front_valid <= 1'b1;
+    end else if (transfer || front_drop) begin
+      front_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (front_take) begin
+      front_fetched <= 1'b0;
+    end else if (front_valid && lookup_rvalid) begin
+      front_fetched <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    front_open <= front_open_now;
+  end
 
   // Step the engine. A link reset abandons a response whose entry has not started to
   // issue; the sweep answers that entry. A response already issuing is finished first.
@@ -257,35 +317,12 @@ module response_expander
             state <= ISSUE;
           end else if (sweep_ready && open_found) begin
             state <= SWEEP_LOOKUP;
-          end else if (head_take && !head_old) begin
-            state <= LOOKUP;
-          end
-        end
-        LOOKUP: begin
-          if (link_reset_start) begin
-            state <= IDLE;
-          end else if (lookup_ready) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (link_reset_start) begin
-            state <= IDLE;
-          end else if (lookup_rvalid) begin
-            state <= WAIT_DATA;
-          end
-        end
-        WAIT_DATA: begin
-          if (link_reset_start) begin
-            state <= IDLE;
-          end else if (!rx_in_message && entry_found) begin
+          end else if (transfer) begin
             state <= ISSUE;
-          end else if (!rx_in_message) begin
-            state <= IDLE;
           end
         end
         ISSUE: begin
-          if (entry_done) begin
+          if (entry_done && !transfer) begin
             state <= IDLE;
           end
         end
@@ -296,17 +333,14 @@ module response_expander
             state <= SWEEP_READ;
           end
         end
-        SWEEP_READ: begin
+        default: begin
           if (link_reset_start) begin
             state <= IDLE;
-          end else if (lookup_rvalid && lookup_open) begin
+          end else if (sweep_load) begin
             state <= ISSUE;
           end else if (lookup_rvalid) begin
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -340,32 +374,38 @@ module response_expander
 
   // Load the entry
   always_ff @(posedge core_clk) begin
-    if (head_take && !head_old && state == IDLE) begin
-      issue_tag <= head_in.near_tag;
+    if (transfer) begin
+      issue_tag <= front_tag;
     end else if (sweep_ready) begin
       issue_tag <= open_tag;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if ((state == READ || state == SWEEP_READ) && lookup_rvalid) begin
+    if (transfer || sweep_load) begin
       issue_home   <= lookup_home;
       issue_txn_id <= lookup_txn_id;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (state == READ && lookup_rvalid) begin
-      entry_found <= lookup_open;
+    if (transfer) begin
+      head_has_data    <= front_has_data;
+      head_partial     <= front_partial;
+      head_resp_err    <= front_resp_err;
+      head_owner_valid <= front_owner_valid;
+      head_owner       <= front_owner;
+      head_owner_resp  <= front_owner_resp;
+      head_states      <= front_states;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (state == IDLE && sweep_pending && issue_valid) begin
       issue_error <= 1'b1;
-    end else if (state == SWEEP_READ) begin
+    end else if (sweep_load) begin
       issue_error <= 1'b1;
-    end else if (state == WAIT_DATA) begin
+    end else if (transfer) begin
       issue_error <= 1'b0;
     end
   end
@@ -376,18 +416,22 @@ module response_expander
     if (core_por) begin
       issue_valid <= 1'b0;
       issue_mask  <= '0;
-    end else if (active) begin
-      if ((state == READ || state == SWEEP_READ) && lookup_rvalid && !link_reset_start) begin
+      line_held   <= 1'b0;
+    end else begin
+      if (transfer || sweep_load) begin
         issue_mask <= lookup_mask;
       end else if (target_done) begin
         issue_mask[target] <= 1'b0;
       end
-      if (state == WAIT_DATA && !rx_in_message && !link_reset_start && entry_found) begin
-        issue_valid <= 1'b1;
-      end else if (state == SWEEP_READ && lookup_rvalid && !link_reset_start && lookup_open) begin
+      if (transfer || sweep_load) begin
         issue_valid <= 1'b1;
       end else if (entry_done) begin
         issue_valid <= 1'b0;
+      end
+      if (transfer) begin
+        line_held <= front_has_data;
+      end else if (entry_done || (dat_take && data_half)) begin
+        line_held <= 1'b0;
       end
     end
   end
@@ -400,7 +444,7 @@ module response_expander
       parity_error   <= 1'b0;
     end else begin
       old_epoch_drop <= head_take & head_old;
-      protocol_error <= (state == READ) & lookup_rvalid & ~lookup_open & ~link_reset_start;
+      protocol_error <= front_drop;
       parity_error   <= data_store & (rx_beat == 2'd2) & (|parity_wrong);
     end
   end

@@ -687,7 +687,7 @@ module gorlitz_sab_tb;
       if (!rx_ack_before && mesh_rx_linkactiveack) begin
         bench_fail("mesh_rx_linkactiveack raised while the core domain is in reset");
       end
-      if (core_reset_cycles == 40 && mesh_tx_linkactivereq && half_sent.size() == 0) begin
+      if (core_reset_cycles == 40 && mesh_tx_linkactivereq) begin
         bench_fail("mesh_tx_linkactivereq still high 40 cycles into a core reset");
       end
     end
@@ -803,6 +803,8 @@ module gorlitz_sab_tb;
   int             answer_partial_percent /*verilator public_flat_rw*/;
   int             answer_poison_percent /*verilator public_flat_rw*/;
   bit             partner_loopback /*verilator public_flat_rw*/;
+  bit             answer_lowest_data /*verilator public_flat_rw*/;
+  int             first_beat_cuts /*verilator public_flat_rw*/;
   int             corrupt_parity_next /*verilator public_flat_rw*/;
   int             corrupt_parity_sent /*verilator public_flat_rw*/;
 
@@ -974,7 +976,8 @@ module gorlitz_sab_tb;
         end else begin
           partner_message p;
           cresp_message_t m;
-          m = partner_answer(random, v, answer_data_percent, answer_partial_percent, answer_poison_percent);
+          m = answer_lowest_data ? lowest_data_answer(v)
+                                 : partner_answer(random, v, answer_data_percent, answer_partial_percent, answer_poison_percent);
           if (corrupt_parity_next > 0 && m.header.has_data) begin
             m.tail.parity[5] = ~m.tail.parity[5];
             corrupt_parity_next--;
@@ -998,6 +1001,31 @@ module gorlitz_sab_tb;
         bench_fail($sformatf("link_tx flit of kind %0d", kind));
       end
     endcase
+  endfunction
+
+  // the lowest target answers with data and every other target with SnpResp I
+  function automatic cresp_message_t lowest_data_answer(vsnp_flit_t v);
+    far_entry f;
+    snp_flit_t s;
+    bit owner_done;
+    f = new(v);
+    owner_done = 0;
+    for (int t = 0; t < TARGETS; t++) begin
+      if (!v.mask[t]) begin
+        continue;
+      end
+      s = '0;
+      s.tgt_id = {2'b00, 5'(t)};
+      s.addr = v.addr;
+      if (!owner_done) begin
+        f.merge(make_beat(s, DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 4'h0, 0));
+        f.merge(make_beat(s, DAT_SNP_RESP_DATA, RESP_SC, 1, '1, 4'h0, 0));
+        owner_done = 1;
+      end else begin
+        f.merge(make_rsp(s, RESP_I));
+      end
+    end
+    return f.message();
   endfunction
 
   function automatic void partner_cresp_done();
@@ -1475,6 +1503,7 @@ module gorlitz_sab_tb;
     answer_partial_percent = 4;
     answer_poison_percent = 5;
     partner_loopback = 0;
+    answer_lowest_data = 0;
     partner_vsnp_percent = 0;
     partner_vsnp_limit = 200;
     partner_targets_min = 1;
@@ -2215,6 +2244,43 @@ module gorlitz_sab_tb;
       drain("merge random", 12000);
       check_credit_balance("merge_pipeline");
       check_counters("merge_pipeline", 1);
+      near_side_rate(1, 1200, 450);
+      near_side_rate(2, 800, 900);
+      check_counters("near side rate", 1);
+    endtask
+
+    // Answers at the mesh pins per 1,000 cycles with every transaction queued at once. The
+    // window starts 300 cycles in, after the near tracker has filled.
+    task near_side_rate(int targets, int transactions, int bound);
+      logic [LINE_ADDR_BITS-1:0] addr;
+      logic [TXN_ID_BITS-1:0] txn;
+      longint answers_before;
+      longint vsnps_before;
+      int answered;
+      configure(8'd0, (targets == 1) ? 3'b011 : 3'b111);
+      for (int c = 0; c < 3; c++) begin
+        tx_credit_limit[c] = MESH_CREDIT_MAX;
+      end
+      answer_data_percent = 0;
+      answer_delay_min = 1;
+      answer_delay_max = 3;
+      home_rts_percent = 0;
+      for (int i = 0; i < transactions; i++) begin
+        home_transaction(random_mask(targets), -1, 0, i, addr, txn);
+      end
+      core_cycles(300);
+      answers_before = home_rsp_seen + home_dat_seen;
+      vsnps_before = dut_vsnps;
+      core_cycles(1000);
+      answered = int'(home_rsp_seen + home_dat_seen - answers_before);
+      $display("bench: near side at %0d targets: %0d answers and %0d vector snoops in 1000 cycles",
+               targets, answered, dut_vsnps - vsnps_before);
+      bench_check(answered >= bound,
+                  $sformatf("near side at %0d targets: %0d answers in 1000 cycles, expected at least %0d", targets, answered, bound));
+      drain("near side rate", 12000);
+      for (int c = 0; c < 3; c++) begin
+        tx_credit_limit[c] = 8;
+      end
     endtask
 
     task test_combiner_data();
@@ -2560,12 +2626,14 @@ module gorlitz_sab_tb;
       ring_cycles(14);
       ring_read(REG_RESET_STATUS, status);
       bench_check(status[0] == 1'b1, $sformatf("core reset: RESET_STATUS %02h without bit 0", status[7:0]));
-      // A data response cut between its beats keeps the TX direction in RUN through the reset,
-      // because its second beat must come before any deactivation.
+      // A data response cut between its beats sends its second beat first, then the TX
+      // direction stops, all during the reset.
       while (tx_deactivations == deactivations && core_reset_cycles < cycles) begin
         core_cycles(1);
       end
-      bench_check(tx_deactivations > deactivations || data_in_flight, "core reset: mesh TX direction never reached STOP");
+      bench_check(tx_deactivations > deactivations,
+                  $sformatf("core reset: mesh TX direction never reached STOP (data response cut between its beats: %0d)",
+                            data_in_flight));
       if (deactivate_rx) begin
         bench_check(!mesh_rx_linkactiveack, "core reset: mesh RX deactivation not completed");
         rx_want_run = 1;
@@ -2585,7 +2653,7 @@ module gorlitz_sab_tb;
         core_cycles(1);
         waited++;
       end
-      bench_check(mesh_tx_linkactivereq && tx_ack && (tx_activations > activations || data_in_flight),
+      bench_check(mesh_tx_linkactivereq && tx_ack && tx_activations > activations,
                   "core reset: mesh TX direction not active again");
     endtask
 
@@ -2648,6 +2716,94 @@ module gorlitz_sab_tb;
       drain("core reset full", 12000);
       check_credit_balance("core reset full");
       check_counters("core reset full", 0);
+      core_reset_after_first_beat();
+    endtask
+
+    // core resets swept around the first beat of a data response at the pins
+    task core_reset_after_first_beat();
+      logic [LINE_ADDR_BITS-1:0] addr;
+      logic [TXN_ID_BITS-1:0] txn;
+      longint released;
+      longint dat_before;
+      longint fall;
+      int first_at;
+      int delay;
+      int deactivations;
+      int returns [3];
+      $display("bench: core_reset just after the first beat of a data response");
+      for (int c = 0; c < 3; c++) begin
+        tx_credit_limit[c] = MESH_CREDIT_MAX;
+      end
+      answer_lowest_data = 1;
+      answer_delay_min = 1;
+      answer_delay_max = 3;
+      answer_hold = 1;
+      first_beat_cuts = 0;
+      delay = 0;
+      for (int round = 0; round < 8; round++) begin
+        // hold the partner's answer, then release it at a known cycle
+        home_transaction(random_mask(3), -1, 0, round, addr, txn);
+        while (answers.size() == 0) begin
+          core_cycles(1);
+        end
+        core_cycles(10);
+        dat_before = home_dat_seen;
+        answer_hold = 0;
+        released = core_cycle;
+        if (round == 0) begin
+          while (home_dat_seen == dat_before) begin
+            core_cycles(1);
+          end
+          delay = int'(core_cycle - released);
+          $display("bench: first beat at the pins %0d cycles after the answer was released", delay);
+          answer_hold = 1;
+          drain("first beat", 3000);
+          continue;
+        end
+
+        // core_rst_n falls 6 to 0 cycles before the expected first beat
+        while (core_cycle < released + delay - 7 + round) begin
+          core_cycles(1);
+        end
+        deactivations = tx_deactivations;
+        for (int c = 0; c < 3; c++) begin
+          returns[c] = tx_returns[c];
+        end
+        core_rst_n = 0;
+        fall = core_cycle;
+        first_at = -100;
+        while (core_cycle < fall + 12) begin
+          if (first_at < -99 && home_dat_seen != dat_before) begin
+            first_at = int'(core_cycle - fall);
+          end
+          core_cycles(1);
+        end
+        if (first_at >= 1 && first_at <= 4) begin
+          first_beat_cuts++;
+        end
+        core_cycles(400);
+        $display("bench: first beat at the pins %0d cycles after core_rst_n fell: STOP %0d, LCrdReturn %0d/%0d/%0d",
+                 first_at, tx_deactivations - deactivations, tx_returns[SNP] - returns[SNP],
+                 tx_returns[RSP] - returns[RSP], tx_returns[DAT] - returns[DAT]);
+        bench_check(half_sent.size() == 0, "core reset after the first beat: second beat not sent during the reset");
+        bench_check(!mesh_tx_linkactivereq, "core reset after the first beat: mesh_tx_linkactivereq high during the reset");
+        bench_check(tx_deactivations > deactivations && !tx_ack,
+                    "core reset after the first beat: mesh TX direction not in STOP during the reset");
+        for (int c = 0; c < 3; c++) begin
+          bench_check(tx_returns[c] > returns[c],
+                      $sformatf("core reset after the first beat: no %s LCrdReturn during the reset", channel_name(c)));
+        end
+        core_rst_n = 1;
+        answer_hold = 1;
+        wait_link_up("first beat", 3000);
+        answer_hold = 0;
+        drain("first beat", 12000);
+        answer_hold = 1;
+      end
+      bench_check(first_beat_cuts > 0, "core reset after the first beat: no reset fell between the two beats");
+      answer_hold = 0;
+      answer_lowest_data = 0;
+      check_credit_balance("first beat");
     endtask
 
     task test_link_reset();
