@@ -271,8 +271,9 @@ The near tracker keeps one free tag ready as its candidate, found by a two-stage
 search over the 256 valid bits. The merge window closes an entry only when a
 candidate exists.
 
-The expander takes one combined response at a time from ``link_rx``. A
-combined response whose epoch differs from the current epoch is dropped with
+The expander answers one combined response at a time from ``link_rx``, and
+takes the next one, with its near tracker lookup, into a front stage while it
+answers the current one. A combined response whose epoch differs from the current epoch is dropped with
 its data flits and counted in ``OLD_EPOCH_DROPS``, and one for a near tag that
 is not open is dropped and counted in ``PROTOCOL_ERRORS``. Otherwise the
 expander reads the near tracker entry (one lookup) and sends one response per
