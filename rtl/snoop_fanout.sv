@@ -273,9 +273,10 @@ module snoop_fanout
     end
   end
 
-  // count dropped vector snoops
+  // Count dropped vector snoops. Only power-on clears the event, because an arrival
+  // dropped in the first cycle of a core reset must still be counted.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_por) begin
       protocol_error <= 1'b0;
     end else begin
       protocol_error <= arrival_valid & arrival_empty_mask;

@@ -2589,6 +2589,71 @@ module gorlitz_sab_tb;
                   "core reset: mesh TX direction not active again");
     endtask
 
+    // A single-target vector snoop and an empty-mask one right behind it, with core_rst_n falling
+    // a set number of core cycles after the pair has left the partner. The first one's SNP after
+    // the reset shows that the pair reached the fan-out before the reset took it.
+    task empty_vsnp_at_reset(int delay);
+      vsnp_flit_t first;
+      vsnp_flit_t empty;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint sent;
+      int waited;
+      bit issued;
+      real phase;
+      ring_read(REG_PROTOCOL_ERRORS, count_before);
+      first = partner_new_vsnp(1);
+      empty = partner_new_vsnp(1);
+      empty.mask = '0;
+      empty.rts_valid = 0;
+      empty.rts_target = '0;
+      partner_in_flight += 2;
+
+      // Queue the pair at one phase of link_clk against core_clk, so that every delay meets the
+      // same core cycle. The pair has then left the partner in the middle of a core cycle.
+      link_cycles(1);
+      phase = $realtime - core_period / 2.0;
+      phase = phase - core_period * $floor(phase / core_period);
+      while (phase < 0.75 || phase >= 0.92) begin
+        link_cycles(1);
+        phase = $realtime - core_period / 2.0;
+        phase = phase - core_period * $floor(phase / core_period);
+      end
+      sent = partner_vsnps_sent;
+      partner_vsnp_queue.push_back(make_vsnp_message(first));
+      partner_vsnp_queue.push_back(make_vsnp_message(empty));
+      while (partner_vsnps_sent < sent + 2) begin
+        link_cycles(1);
+      end
+      core_cycles(delay);
+      core_rst_n = 0;
+      core_cycles(10);
+      core_rst_n = 1;
+      wait_link_up("core reset edge", 3000);
+
+      // wait for the first vector snoop's SNP
+      waited = 0;
+      issued = 0;
+      while (!issued && waited < 400) begin
+        core_cycles(1);
+        waited++;
+        foreach (snoops_seen[i]) begin
+          if (snoops_seen[i].addr == first.addr) begin
+            issued = 1;
+          end
+        end
+      end
+      core_cycles(100);
+      ring_cycles(12);
+      ring_read(REG_PROTOCOL_ERRORS, count_after);
+      $display("bench: core_rst_n %0d core cycles after the pair: first vector snoop %s, PROTOCOL_ERRORS %0d to %0d",
+               delay, issued ? "issued" : "not issued", count_before, count_after);
+      bench_check(issued, $sformatf("core reset edge: vector snoop sent %0d core cycles before core_rst_n fell was not issued", delay));
+      bench_check(count_after == count_before + 1,
+                  $sformatf("core reset edge: PROTOCOL_ERRORS rose by %0d for an empty-mask vector snoop, core_rst_n %0d core cycles after it",
+                            int'(count_after) - int'(count_before), delay));
+    endtask
+
     task test_core_reset();
       configure(8'h10, 3'b111);
       counters_baseline();
@@ -2648,6 +2713,14 @@ module gorlitz_sab_tb;
       drain("core reset full", 12000);
       check_credit_balance("core reset full");
       check_counters("core reset full", 0);
+
+      // An empty-mask vector snoop in the fan-out when the core reset begins is still counted. At
+      // a delay of 3 cycles it is in the arrival register in the first cycle of the reset.
+      $display("bench: core_reset empty-mask vector snoop at the reset edge");
+      for (int delay = 3; delay <= 7; delay++) begin
+        empty_vsnp_at_reset(delay);
+      end
+      drain("core reset edge", 12000);
     endtask
 
     task test_link_reset();
