@@ -9,11 +9,13 @@ module far_tracker
 
   input  logic                      push_valid,
   output logic                      push_ready,
+  output logic                      claim_ready,
   input  logic                      push_issued,
   input  logic [127:0]              push_data,
   output logic [FAR_INDEX_BITS-1:0] push_index,
 
   output logic                      pending,
+  output logic                      reading,
   output logic                      read_valid,
   input  logic                      read_take,
   output logic [FAR_INDEX_BITS-1:0] read_index,
@@ -36,6 +38,7 @@ module far_tracker
   logic                      read_candidate_valid;
   logic [FAR_INDEX_BITS-1:0] read_candidate;
   logic                      push_fire;
+  logic                      write_fire;
   logic                      read_fire;
 
   assign flush = core_rst | link_reset_start;
@@ -43,12 +46,17 @@ module far_tracker
   // Macro port schedule: a read of the next waiting entry has priority, and an arrival
   // is written in any other cycle. A read needs an empty hold slot and a fresh read
   // candidate, so it takes at most every other cycle and at most one per vector snoop
-  // that the fan-out takes.
-  assign read_fire  = read_candidate_valid & ~read_valid & ~flush;
-  assign push_index = free_candidate;
-  assign push_ready = free_candidate_valid & ~read_fire & ~flush;
-  assign push_fire  = push_valid & push_ready;
-  assign pending    = (|entry_waiting) | read_valid;
+  // that the fan-out takes. In a read cycle an arrival can still take an entry when the
+  // fan-out issues it at once, because such an entry is never read back and needs no
+  // write.
+  assign read_fire   = read_candidate_valid & ~read_valid & ~flush;
+  assign push_index  = free_candidate;
+  assign claim_ready = free_candidate_valid & ~flush;
+  assign push_ready  = claim_ready & ~read_fire;
+  assign write_fire  = push_valid & push_ready;
+  assign push_fire   = push_valid & (push_ready | (claim_ready & push_issued));
+  assign pending     = |entry_waiting;
+  assign reading     = read_fire;
 
   // two macros side by side hold one entry
   logic [FAR_INDEX_BITS-1:0] macro_index;
@@ -58,8 +66,8 @@ module far_tracker
   for (genvar i = 0; i < 2; i++) begin : g_macro
     sram_256x64 u_macro (
       .clk   (core_clk),
-      .ce    (push_fire | read_fire),
-      .we    (push_fire),
+      .ce    (write_fire | read_fire),
+      .we    (write_fire),
       .addr  (macro_index),
       .wdata (push_data[64*i +: 64]),
       .rdata (read_data[64*i +: 64])

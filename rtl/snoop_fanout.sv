@@ -69,6 +69,8 @@ module snoop_fanout
 
   // far tracker
   logic                      tracker_push_ready;
+  logic                      tracker_claim_ready;
+  logic                      tracker_reading;
   logic [FAR_INDEX_BITS-1:0] tracker_push_index;
   logic                      tracker_pending;
   logic                      tracker_read_valid;
@@ -119,11 +121,15 @@ module snoop_fanout
   // take a vector snoop into the arrival register
   assign vsnp_in_ready = ~flush & (~arrival_valid | arrival_leave);
 
+  // An arrival issued in a read cycle leaves the register empty for one cycle, so that
+  // vsnp_in_ready does not wait for the fan-out's decision.
   always_ff @(posedge core_clk) begin
     if (flush) begin
       arrival_valid <= 1'b0;
     end else if (vsnp_in_ready) begin
       arrival_valid <= vsnp_in_valid;
+    end else if (load_direct) begin
+      arrival_valid <= 1'b0;
     end
   end
 
@@ -143,13 +149,15 @@ module snoop_fanout
     end
   end
 
-  // Issue the arrival at once when nothing waits, else leave it waiting in the far
-  // tracker. A vector snoop with an empty mask is dropped, because no response would
+  // Issue the arrival at once when nothing waits, or when the far tracker reads a waiting
+  // entry in this cycle, else leave it waiting in the far tracker. The read data follows
+  // in the next cycle, so a backlog of single-target vector snoops still leaves one SNP
+  // per cycle. A vector snoop with an empty mask is dropped, because no response would
   // complete it.
   assign arrival_push  = arrival_valid & ~arrival_empty_mask & ~flush;
   assign arrival_leave = (arrival_valid & arrival_empty_mask) | (arrival_push & tracker_push_ready);
-  assign load_direct   = arrival_push & tracker_push_ready & ~tracker_pending & issue_free
-                         & alloc_allowed;
+  assign load_direct   = arrival_push & tracker_claim_ready & ~tracker_read_valid
+                         & (~tracker_pending | tracker_reading) & issue_free & alloc_allowed;
 
   far_tracker u_far_tracker (
     .core_clk         (core_clk),
@@ -157,10 +165,12 @@ module snoop_fanout
     .link_reset_start (link_reset_start),
     .push_valid       (arrival_push),
     .push_ready       (tracker_push_ready),
+    .claim_ready      (tracker_claim_ready),
     .push_issued      (load_direct),
     .push_data        (arrival),
     .push_index       (tracker_push_index),
     .pending          (tracker_pending),
+    .reading          (tracker_reading),
     .read_valid       (tracker_read_valid),
     .read_take        (load_waiting),
     .read_index       (tracker_read_index),

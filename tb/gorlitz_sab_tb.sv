@@ -1074,8 +1074,9 @@ module gorlitz_sab_tb;
       end
     end
 
-    // flits from the DUT
-    if (link_tx_valid) begin
+    // Flits from the DUT. The partner starts over when por_n falls, and a flit that the bridge
+    // still sends before its link domain is in reset is dropped, as the mesh side does.
+    if (link_tx_valid && por_n) begin
       if (!link_tx_active) begin
         bench_fail("link_tx_valid while link_tx_active is low");
       end
@@ -1933,7 +1934,13 @@ module gorlitz_sab_tb;
       partner_vsnp_limit = 250;
       answer_hold = 0;
       partner_vsnp_percent = 100;
-      core_cycles(800);
+      core_cycles(400);
+
+      // pause SNP credits once, so that vector snoops wait in the far tracker when the window opens
+      tx_grant_enable[SNP] = 0;
+      core_cycles(16);
+      tx_grant_enable[SNP] = 1;
+      core_cycles(384);
       start = rsp_flits_sent + dat_flits_sent;
       offer_idle = 0;
       offer_blocked = 0;
@@ -2031,6 +2038,10 @@ module gorlitz_sab_tb;
       end
       $display("bench: combiner rate at 1 target %0d, at 2 targets %0d, at 32 targets %0d", rate[0], rate[1], rate[2]);
       $display("FIGURE combiner_rsp_per_kcycle %0d", figure_rate);
+      for (int i = 0; i < 3; i++) begin
+        bench_check(rate[i] >= 1000, $sformatf("workload: %0d responses merged per 1000 cycles at %0d targets, expected 1000",
+                                               rate[i], targets[i]));
+      end
 
       measure_latency(0, bound_dataless, ns_dataless);
       measure_latency(1, bound_data, ns_data);
