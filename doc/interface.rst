@@ -545,12 +545,13 @@ resource. Where the order is free, the bench must accept every order listed.
        and the entry is freed at completion without a combined response
    * - Response for a combiner entry not in use
      - Counted in ``LATE_RESPONSES``; dropped
-   * - Vector snoop arriving while the fan-out reads the far tracker
-     - The arrival waits one cycle
+   * - Vector snoop arriving while the far tracker reads a waiting entry
+     - The arrival goes straight to the fan-out if the fan-out is free, else
+       it waits one cycle
    * - Several vector snoops waiting for the fan-out
      - Taken in round-robin order of their far tracker entries. The order of
        their SNPs against their arrival order is free, and no waiting vector
-       snoop is passed by more than 256 that arrived after it
+       snoop is passed by more than 512 that arrived after it
    * - Vector snoop and combined response for the transmit FIFO
      - Round robin at message boundaries; the four flits of a combined
        response with data are consecutive; the first message after the

@@ -326,7 +326,8 @@ Fan-out and far tracker
 The fan-out writes every vector snoop that arrives into a free far tracker
 entry, whichever it is. The far tracker keeps the next free entry ready from a
 search over its 256 valid bits. An arrival waits while every entry is in use,
-for one cycle while the fan-out reads a waiting entry, and for one cycle after
+for one cycle while the far tracker reads a waiting entry (unless it goes
+straight to the fan-out, as below), and for one cycle after
 a write that leaves free entries in only one group of 16 entries. Because the
 partner's near tracker limits it to 256 vector snoops in flight, an entry is
 always free, and a vector snoop that waits for a combiner entry never blocks a
@@ -336,8 +337,9 @@ mask is a protocol error and is dropped.
 Each entry also has a waiting bit, which is set when its vector snoop is
 written and not taken by the fan-out in the same cycle. The fan-out takes
 waiting vector snoops in round-robin order of their entries, starting after
-the entry taken last, so no waiting vector snoop is passed by more than 256
-that arrived after it. It takes one when a combiner entry is free and the
+the entry taken last. Each read can come with one arrival that goes straight
+to the fan-out, so no waiting vector snoop is passed by more than 512 that
+arrived after it. It takes one when a combiner entry is free and the
 accumulator clear after power-on has finished. It writes
 accumulator macro 0 of the lowest free entry, marks the entry in use, and then
 issues one SNP per set mask bit in ascending target order, one per cycle, while
@@ -350,7 +352,11 @@ the mesh TX direction is in RUN:
 
 When no vector snoop is waiting, the fan-out is free and a combiner entry is
 free, an arriving vector snoop goes straight to the fan-out in the cycle it is
-written into the far tracker, so the fan-out does not read it back.
+written into the far tracker, so the fan-out does not read it back. In a cycle
+in which the far tracker reads a waiting entry, an arrival also goes straight
+to a free fan-out. It then takes a far tracker entry without a macro write,
+and the arrival register takes no new vector snoop in that cycle. The read
+data is issued in the next cycle.
 
 The vector snoop in issue (its entry and remaining mask) is persistent (reset
 by power-on only). Its combiner entry already expects a response from every
@@ -529,8 +535,10 @@ after a read, so reads take at most every other cycle and at most one per
 vector snoop that the fan-out takes. When nothing waits and a combiner entry is
 free, every vector snoop goes straight to the fan-out and the macro sees only
 writes, one per cycle. A backlog of vector snoops with two or more targets
-leaves at one SNP per cycle, and a backlog of single-target vector snoops at
-one every two cycles. Frees and waiting bits are flops.
+leaves at one SNP per cycle. With a backlog of single-target vector snoops,
+an arrival goes straight to the fan-out in each read cycle, so the fan-out
+still issues one SNP per cycle and the backlog drains at one entry every two
+cycles. Frees and waiting bits are flops.
 
 Data buffer schedule
 --------------------
