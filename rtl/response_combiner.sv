@@ -609,8 +609,10 @@ module response_combiner
     first_partial_conflict = merge_partial & ~row.partial & (|other_non_i);
   end
 
+  // Reset the event flags only at power-on. A response in the merge stage when a core
+  // reset begins is still merged at that edge, and its events must be counted.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_por) begin
       protocol_error  <= 1'b0;
       late_response   <= 1'b0;
       datacheck_error <= 1'b0;

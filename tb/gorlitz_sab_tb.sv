@@ -2648,6 +2648,61 @@ module gorlitz_sab_tb;
       drain("core reset full", 12000);
       check_credit_balance("core reset full");
       check_counters("core reset full", 0);
+      core_reset_datacheck_sweep();
+    endtask
+
+    // Sweep a DAT beat with a DataCheck error across the start of a core reset. The beat is
+    // counted once at every offset, whether it is merged before the reset, at its first
+    // edge, or after it from the receive buffer.
+    task core_reset_datacheck_sweep();
+      vsnp_flit_t v;
+      snp_flit_t snoops [TARGETS];
+      logic [TARGETS-1:0] mask;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint fall;
+      $display("bench: core_reset DataCheck error swept around the reset");
+      cache_auto = 0;
+      cache_shuffle = 0;
+      mask = '0;
+      mask[2] = 1;
+      mask[9] = 1;
+      mask[21] = 1;
+      for (int offset = -8; offset <= 8; offset++) begin
+        partner_vsnp_and_snoops(mask, -1, v, snoops);
+        ring_read(REG_DATACHECK_ERRORS, count_before);
+
+        // queue the responses around the cycle in which core_rst_n falls
+        fall = core_cycle + 12;
+        rsp_queue.push_back(make_rsp(snoops[2], RESP_I));
+        rsp_ready.push_back(fall + offset);
+        dat_queue.push_back(make_beat(snoops[9], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 4'h0, 1));
+        dat_ready.push_back(fall + 1 + offset);
+        dat_queue.push_back(make_beat(snoops[9], DAT_SNP_RESP_DATA, RESP_SC, 1, '1, 4'h0, 0));
+        dat_ready.push_back(fall + 2 + offset);
+        rsp_queue.push_back(make_rsp(snoops[21], RESP_I));
+        rsp_ready.push_back(fall + 3 + offset);
+        while (core_cycle < fall) begin
+          core_cycles(1);
+        end
+
+        // hold the reset for 4 to 8 cycles
+        $display("bench: core reset sweep offset %0d, reset held %0d cycles", offset, 4 + (offset + 8) % 5);
+        core_rst_n = 0;
+        core_cycles(4 + (offset + 8) % 5);
+        core_rst_n = 1;
+        wait_link_up("core reset sweep", 3000);
+        drain("core reset sweep", 12000);
+        ring_cycles(12);
+        ring_read(REG_DATACHECK_ERRORS, count_after);
+        bench_check(count_after == count_before + 1,
+                    $sformatf("core reset sweep: beat at offset %0d, DATACHECK_ERRORS %0d to %0d, expected +1",
+                              offset, count_before, count_after));
+      end
+      check_credit_balance("core reset sweep");
+      check_counters("core reset sweep", 0);
+      cache_auto = 1;
+      cache_shuffle = 1;
     endtask
 
     task test_link_reset();
