@@ -95,6 +95,7 @@ module response_combiner
   logic                        clearing;
   logic [ENTRY_BITS-1:0]       clear_index;
   completion_t                 queue [QUEUE_DEPTH];
+  logic [31:0]                 queue_parity [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]      queue_silent;
   logic [1:0]                  queue_count;
 
@@ -183,6 +184,9 @@ module response_combiner
   logic                   load_beat;
   logic [511:0]           line_data;
   logic [63:0]            line_parity;
+  logic [63:0]            line_check;
+  logic [63:0]            written_parity;
+  logic [63:0]            kept_parity;
   logic [1:0]             check_poison;
   cresp_flit_t            header;
   data_tail_t             tail;
@@ -435,6 +439,19 @@ module response_combiner
     end
   end
 
+  // Keep the first half's parity beside the queue. It is loaded on every merge into the
+  // slot that a push would fill, not on completion, so that the completion decision does
+  // not also steer these flops. A slot above the queue count holds nothing.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (row_write && 2'(i) == queue_count - {1'b0, pop}) begin
+        queue_parity[i] <= row_new.first_parity;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_parity[i] <= queue_parity[(i + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
   // emission of the queue head
   assign head        = queue[0];
   assign head_valid  = queue_count != '0;
@@ -443,11 +460,16 @@ module response_combiner
   assign read_wanted = (emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid;
   assign read_issue  = ~core_rst & read_wanted & ~possible_write;
 
-  // check byte parity of the line read
+  // Check byte parity of the line read. The parity macro is written only with the second
+  // half, so a line with one half written takes that half's parity from the queue. A half
+  // that no beat wrote is poisoned by the header and sent with the parity of its old
+  // bytes, so that the receiver counts no parity error for it.
   always_comb begin
+    written_parity = (head.half_written == 2'b11) ? line_parity : {2{queue_parity[0]}};
     for (int h = 0; h < 2; h++) begin
-      check_poison[h] = (head.half_written == 2'b11)
-                        & (data_check_256(line_data[256*h +: 256]) != line_parity[32*h +: 32]);
+      line_check[32*h +: 32]  = data_check_256(line_data[256*h +: 256]);
+      check_poison[h]         = head.half_written[h] & (line_check[32*h +: 32] != written_parity[32*h +: 32]);
+      kept_parity[32*h +: 32] = head.half_written[h] ? written_parity[32*h +: 32] : line_check[32*h +: 32];
     end
   end
 
@@ -472,7 +494,7 @@ module response_combiner
     end
 
     tail        = '0;
-    tail.parity = line_parity;
+    tail.parity = kept_parity;
     tail.be     = head.partial ? head.states[63:0] : '1;
   end
 

@@ -3052,6 +3052,35 @@ module gorlitz_sab_tb;
       drain("datacheck loopback", 12000);
       check_credit_balance("datacheck");
       check_counters("datacheck", 1);
+
+      // Two beats for half 0 and none for half 1. The line's parity row still holds an
+      // earlier line's value, so repeat on a few entries.
+      $display("bench: datacheck two beats for one half");
+      cache_auto = 0;
+      cache_shuffle = 0;
+      for (int i = 0; i < 4; i++) begin
+        poisoned = home_poisoned_beats;
+        mask = '0;
+        mask[3 + i] = 1;
+        mask[24 + i] = 1;
+        loopback_transaction(mask, 24 + i, snoops);
+        list.delete();
+        list.push_back(make_rsp(snoops[3 + i], RESP_I));
+        list.push_back(make_beat(snoops[24 + i], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 0, 0));
+        list.push_back(make_beat(snoops[24 + i], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 0, 0));
+        send_in_order(list, 1);
+        drain("datacheck one half", 5000);
+        bench_check(last_cresp.header.poison == 2'b10,
+                    $sformatf("datacheck: one half written, poison %02b, expected 10", last_cresp.header.poison));
+        bench_check(last_cresp.tail.parity[31:0] == data_check_256(last_cresp.data[0]),
+                    $sformatf("datacheck: one half written, d2 parity of half 0 %08h, expected %08h",
+                              last_cresp.tail.parity[31:0], data_check_256(last_cresp.data[0])));
+        bench_check(home_poisoned_beats == poisoned + 1,
+                    $sformatf("datacheck: one half written, the home got %0d poisoned beats, expected 1",
+                              home_poisoned_beats - poisoned));
+      end
+      check_credit_balance("datacheck one half");
+      check_counters("datacheck one half", 1);
     endtask
 
     // the status registers that a power-on reset sets

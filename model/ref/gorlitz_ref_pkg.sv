@@ -824,13 +824,20 @@ package gorlitz_ref_pkg;
       expected = f.message();
       bench_check(m.header == expected.header,
                   $sformatf("combined response %s, expected %s", header_text(m.header), header_text(expected.header)));
+      // compare only the halves that a beat wrote, because the header poisons the others
       if (expected.header.has_data) begin
         for (int half = 0; half < 2; half++) begin
-          bench_check(m.data[half] == expected.data[half],
-                      $sformatf("combined response tag %0d half %0d data %064h, expected %064h",
-                                m.header.near_tag, half, m.data[half], expected.data[half]));
+          if (f.half_written[half]) begin
+            bench_check(m.data[half] == expected.data[half],
+                        $sformatf("combined response tag %0d half %0d data %064h, expected %064h",
+                                  m.header.near_tag, half, m.data[half], expected.data[half]));
+            bench_check(m.tail.parity[32*half +: 32] == expected.tail.parity[32*half +: 32],
+                        $sformatf("combined response tag %0d half %0d parity %08h, expected %08h",
+                                  m.header.near_tag, half, m.tail.parity[32*half +: 32],
+                                  expected.tail.parity[32*half +: 32]));
+          end
         end
-        bench_check(m.tail == expected.tail,
+        bench_check(m.tail.be == expected.tail.be && m.tail.reserved == expected.tail.reserved,
                     $sformatf("combined response tag %0d tail %064h, expected %064h",
                               m.header.near_tag, m.tail, expected.tail));
       end
