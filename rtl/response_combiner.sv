@@ -102,6 +102,7 @@ module response_combiner
   // read stage
   logic                  accept_enable;
   logic                  dat_allowed;
+  logic                  read_soon;
   logic                  prefer_dat;
   logic                  take_rsp;
   logic                  take_dat;
@@ -176,8 +177,11 @@ module response_combiner
   completion_t            head;
   logic                   head_valid;
   logic                   head_silent;
+  logic                   next_wants_line;
+  logic                   next_line_read;
   logic                   read_wanted;
   logic                   read_issue;
+  logic [ENTRY_BITS-1:0]  read_index;
   logic                   pop;
   logic                   out_free;
   logic                   load_header;
@@ -187,6 +191,7 @@ module response_combiner
   logic [63:0]            line_check;
   logic [63:0]            written_parity;
   logic [63:0]            kept_parity;
+  logic [63:0]            tail_parity;
   logic [1:0]             check_poison;
   cresp_flit_t            header;
   data_tail_t             tail;
@@ -202,9 +207,11 @@ module response_combiner
 
   // Accept at most one response a cycle. A response is taken only when the completion
   // queue will still have a free slot for it after the response now in the merge stage,
-  // so the merge stage never stalls.
+  // so the merge stage never stalls. No DAT beat is taken while d1 waits and the next
+  // entry needs its line, so that the line can be read in the d2 cycle.
   assign accept_enable = ~core_rst & ~clearing & ({1'b0, queue_count} + {2'b00, merge_valid} < 3'(QUEUE_DEPTH));
-  assign dat_allowed   = accept_enable & ~(read_wanted & possible_write);
+  assign read_soon     = (emit_state == EMIT_DATA) & (beat == 2'd1) & next_wants_line;
+  assign dat_allowed   = accept_enable & ~(read_wanted & possible_write) & ~read_soon;
   assign rsp_in_ready  = accept_enable & ~(dat_in_valid & dat_allowed & prefer_dat);
   assign dat_in_ready  = dat_allowed & ~(rsp_in_valid & ~prefer_dat);
   assign take_rsp      = rsp_in_valid & rsp_in_ready;
@@ -384,7 +391,7 @@ module response_combiner
 
   combiner_data_buffer u_data_buffer (
     .core_clk      (core_clk),
-    .line_index    (possible_write ? merge_index : head.index),
+    .line_index    (possible_write ? merge_index : read_index),
     .half_access   ({2{read_issue}} | ({2{line_write}} & half_onehot)),
     .half_write    ({2{line_write}} & half_onehot),
     .parity_access (read_issue | parity_line_write),
@@ -457,8 +464,14 @@ module response_combiner
   assign head_valid  = queue_count != '0;
   assign head_silent = queue_silent[0];
   assign out_free    = ~out_valid | cresp_out_ready;
-  assign read_wanted = (emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid;
-  assign read_issue  = ~core_rst & read_wanted & ~possible_write;
+
+  // Read the next entry's line while d2 of the head waits. The tail is held in its own
+  // register by then, so the read can leave the macros to the next entry.
+  assign next_wants_line = (queue_count > 2'd1) & ~queue_silent[1] & queue[1].owner_valid;
+  assign read_wanted     = ((emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid)
+                         | ((emit_state == EMIT_DATA) & (beat == 2'd2) & ~next_line_read & next_wants_line);
+  assign read_issue      = ~core_rst & read_wanted & ~possible_write;
+  assign read_index      = (emit_state == EMIT_IDLE) ? head.index : queue[1].index;
 
   // Check byte parity of the line read. The parity macro is written only with the second
   // half, so a line with one half written takes that half's parity from the queue. A half
@@ -494,7 +507,7 @@ module response_combiner
     end
 
     tail        = '0;
-    tail.parity = kept_parity;
+    tail.parity = tail_parity;
     tail.be     = head.partial ? head.states[63:0] : '1;
   end
 
@@ -523,10 +536,13 @@ module response_combiner
     end
   end
 
+  // Step the emission. After d2 the next entry goes straight to its header when its line
+  // has been read meanwhile and no flush has silenced it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      emit_state <= EMIT_IDLE;
-      beat       <= '0;
+      emit_state     <= EMIT_IDLE;
+      beat           <= '0;
+      next_line_read <= 1'b0;
     end else begin
       case (emit_state)
         EMIT_IDLE: begin
@@ -541,14 +557,29 @@ module response_combiner
           end
         end
         default: begin
+          if (read_issue) begin
+            next_line_read <= 1'b1;
+          end
           if (load_beat) begin
             beat <= beat + 1'b1;
             if (beat == 2'd2) begin
-              emit_state <= EMIT_IDLE;
+              next_line_read <= 1'b0;
+              if ((next_line_read || read_issue) && !queue_silent[1] && !flush) begin
+                emit_state <= EMIT_CHECK;
+              end else begin
+                emit_state <= EMIT_IDLE;
+              end
             end
           end
         end
       endcase
+    end
+  end
+
+  // hold the tail once d1 has left, so the macros can read the next line
+  always_ff @(posedge core_clk) begin
+    if (load_beat && beat == 2'd1) begin
+      tail_parity <= kept_parity;
     end
   end
 

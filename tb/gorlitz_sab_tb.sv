@@ -1075,7 +1075,11 @@ module gorlitz_sab_tb;
     end
 
     // flits from the DUT
-    if (link_tx_valid) begin
+    // The partner starts over as soon as por_n falls, but the link domain enters reset a
+    // few cycles later. Flits sent in those cycles belong to no session and are dropped.
+    if (link_tx_valid && !por_n && link_reset_cycles < RESET_GRACE) begin
+      $display("bench: flit from the DUT dropped in the first link cycles of the power-on reset");
+    end else if (link_tx_valid) begin
       if (!link_tx_active) begin
         bench_fail("link_tx_valid while link_tx_active is low");
       end
@@ -2050,6 +2054,17 @@ module gorlitz_sab_tb;
       drain("workload mixed", 12000);
       check_credit_balance("workload");
       check_counters("workload", 1);
+
+      // Measure one data responder at 1 and 2 targets. Each entry then writes 4 flits into
+      // the transmit FIFO for T + 1 merges, so the FIFO write port allows (T + 1) / 4 merges
+      // per cycle. The bounds leave 2% for the start of the window.
+      measure_rate(1, 1, rate[0]);
+      measure_rate(2, 1, rate[1]);
+      $display("bench: combiner rate with data at 1 target %0d, at 2 targets %0d", rate[0], rate[1]);
+      bench_check(rate[0] >= 490, $sformatf("workload: %0d responses per 1000 cycles with data at 1 target, expected at least 490", rate[0]));
+      bench_check(rate[1] >= 735, $sformatf("workload: %0d responses per 1000 cycles with data at 2 targets, expected at least 735", rate[1]));
+      check_credit_balance("workload data");
+      check_counters("workload data", 1);
     endtask
 
     task home_send_wait(string where, int limit);
