@@ -95,12 +95,14 @@ module response_combiner
   logic                        clearing;
   logic [ENTRY_BITS-1:0]       clear_index;
   completion_t                 queue [QUEUE_DEPTH];
+  logic [31:0]                 queue_parity [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]      queue_silent;
   logic [1:0]                  queue_count;
 
   // read stage
   logic                  accept_enable;
   logic                  dat_allowed;
+  logic                  read_soon;
   logic                  prefer_dat;
   logic                  take_rsp;
   logic                  take_dat;
@@ -175,14 +177,21 @@ module response_combiner
   completion_t            head;
   logic                   head_valid;
   logic                   head_silent;
+  logic                   next_wants_line;
+  logic                   next_line_read;
   logic                   read_wanted;
   logic                   read_issue;
+  logic [ENTRY_BITS-1:0]  read_index;
   logic                   pop;
   logic                   out_free;
   logic                   load_header;
   logic                   load_beat;
   logic [511:0]           line_data;
   logic [63:0]            line_parity;
+  logic [63:0]            line_check;
+  logic [63:0]            written_parity;
+  logic [63:0]            kept_parity;
+  logic [63:0]            tail_parity;
   logic [1:0]             check_poison;
   cresp_flit_t            header;
   data_tail_t             tail;
@@ -198,9 +207,11 @@ module response_combiner
 
   // Accept at most one response a cycle. A response is taken only when the completion
   // queue will still have a free slot for it after the response now in the merge stage,
-  // so the merge stage never stalls.
+  // so the merge stage never stalls. No DAT beat is taken while d1 waits and the next
+  // entry needs its line, so that the line can be read in the d2 cycle.
   assign accept_enable = ~core_rst & ~clearing & ({1'b0, queue_count} + {2'b00, merge_valid} < 3'(QUEUE_DEPTH));
-  assign dat_allowed   = accept_enable & ~(read_wanted & possible_write);
+  assign read_soon     = (emit_state == EMIT_DATA) & (beat == 2'd1) & next_wants_line;
+  assign dat_allowed   = accept_enable & ~(read_wanted & possible_write) & ~read_soon;
   assign rsp_in_ready  = accept_enable & ~(dat_in_valid & dat_allowed & prefer_dat);
   assign dat_in_ready  = dat_allowed & ~(rsp_in_valid & ~prefer_dat);
   assign take_rsp      = rsp_in_valid & rsp_in_ready;
@@ -380,7 +391,7 @@ module response_combiner
 
   combiner_data_buffer u_data_buffer (
     .core_clk      (core_clk),
-    .line_index    (possible_write ? merge_index : head.index),
+    .line_index    (possible_write ? merge_index : read_index),
     .half_access   ({2{read_issue}} | ({2{line_write}} & half_onehot)),
     .half_write    ({2{line_write}} & half_onehot),
     .parity_access (read_issue | parity_line_write),
@@ -435,19 +446,43 @@ module response_combiner
     end
   end
 
+  // Keep the first half's parity beside the queue. It is loaded on every merge into the
+  // slot that a push would fill, not on completion, so that the completion decision does
+  // not also steer these flops. A slot above the queue count holds nothing.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (row_write && 2'(i) == queue_count - {1'b0, pop}) begin
+        queue_parity[i] <= row_new.first_parity;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_parity[i] <= queue_parity[(i + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
   // emission of the queue head
   assign head        = queue[0];
   assign head_valid  = queue_count != '0;
   assign head_silent = queue_silent[0];
   assign out_free    = ~out_valid | cresp_out_ready;
-  assign read_wanted = (emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid;
-  assign read_issue  = ~core_rst & read_wanted & ~possible_write;
 
-  // check byte parity of the line read
+  // Read the next entry's line while d2 of the head waits. The tail is held in its own
+  // register by then, so the read can leave the macros to the next entry.
+  assign next_wants_line = (queue_count > 2'd1) & ~queue_silent[1] & queue[1].owner_valid;
+  assign read_wanted     = ((emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid)
+                         | ((emit_state == EMIT_DATA) & (beat == 2'd2) & ~next_line_read & next_wants_line);
+  assign read_issue      = ~core_rst & read_wanted & ~possible_write;
+  assign read_index      = (emit_state == EMIT_IDLE) ? head.index : queue[1].index;
+
+  // Check byte parity of the line read. The parity macro is written only with the second
+  // half, so a line with one half written takes that half's parity from the queue. A half
+  // that no beat wrote is poisoned by the header and sent with the parity of its old
+  // bytes, so that the receiver counts no parity error for it.
   always_comb begin
+    written_parity = (head.half_written == 2'b11) ? line_parity : {2{queue_parity[0]}};
     for (int h = 0; h < 2; h++) begin
-      check_poison[h] = (head.half_written == 2'b11)
-                        & (data_check_256(line_data[256*h +: 256]) != line_parity[32*h +: 32]);
+      line_check[32*h +: 32]  = data_check_256(line_data[256*h +: 256]);
+      check_poison[h]         = head.half_written[h] & (line_check[32*h +: 32] != written_parity[32*h +: 32]);
+      kept_parity[32*h +: 32] = head.half_written[h] ? written_parity[32*h +: 32] : line_check[32*h +: 32];
     end
   end
 
@@ -472,7 +507,7 @@ module response_combiner
     end
 
     tail        = '0;
-    tail.parity = line_parity;
+    tail.parity = tail_parity;
     tail.be     = head.partial ? head.states[63:0] : '1;
   end
 
@@ -501,10 +536,13 @@ module response_combiner
     end
   end
 
+  // Step the emission. After d2 the next entry goes straight to its header when its line
+  // has been read meanwhile and no flush has silenced it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      emit_state <= EMIT_IDLE;
-      beat       <= '0;
+      emit_state     <= EMIT_IDLE;
+      beat           <= '0;
+      next_line_read <= 1'b0;
     end else begin
       case (emit_state)
         EMIT_IDLE: begin
@@ -519,14 +557,29 @@ module response_combiner
           end
         end
         default: begin
+          if (read_issue) begin
+            next_line_read <= 1'b1;
+          end
           if (load_beat) begin
             beat <= beat + 1'b1;
             if (beat == 2'd2) begin
-              emit_state <= EMIT_IDLE;
+              next_line_read <= 1'b0;
+              if ((next_line_read || read_issue) && !queue_silent[1] && !flush) begin
+                emit_state <= EMIT_CHECK;
+              end else begin
+                emit_state <= EMIT_IDLE;
+              end
             end
           end
         end
       endcase
+    end
+  end
+
+  // hold the tail once d1 has left, so the macros can read the next line
+  always_ff @(posedge core_clk) begin
+    if (load_beat && beat == 2'd1) begin
+      tail_parity <= kept_parity;
     end
   end
 
@@ -609,8 +662,10 @@ module response_combiner
     first_partial_conflict = merge_partial & ~row.partial & (|other_non_i);
   end
 
+  // Reset the event flags only at power-on. A response in the merge stage when a core
+  // reset begins is still merged at that edge, and its events must be counted.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_por) begin
       protocol_error  <= 1'b0;
       late_response   <= 1'b0;
       datacheck_error <= 1'b0;

@@ -1109,9 +1109,12 @@ module gorlitz_sab_tb;
       end
     end
 
-    // Flits from the DUT. The partner starts over when por_n falls, and a flit that the bridge
-    // still sends before its link domain is in reset is dropped, as the mesh side does.
-    if (link_tx_valid && por_n) begin
+    // flits from the DUT
+    // The partner starts over as soon as por_n falls, but the link domain enters reset a
+    // few cycles later. Flits sent in those cycles belong to no session and are dropped.
+    if (link_tx_valid && !por_n && link_reset_cycles < RESET_GRACE) begin
+      $display("bench: flit from the DUT dropped in the first link cycles of the power-on reset");
+    end else if (link_tx_valid) begin
       if (!link_tx_active) begin
         bench_fail("link_tx_valid while link_tx_active is low");
       end
@@ -2104,6 +2107,17 @@ module gorlitz_sab_tb;
       drain("workload mixed", 12000);
       check_credit_balance("workload");
       check_counters("workload", 1);
+
+      // Measure one data responder at 1 and 2 targets. Each entry then writes 4 flits into
+      // the transmit FIFO for T + 1 merges, so the FIFO write port allows (T + 1) / 4 merges
+      // per cycle. The bounds leave 2% for the start of the window.
+      measure_rate(1, 1, rate[0]);
+      measure_rate(2, 1, rate[1]);
+      $display("bench: combiner rate with data at 1 target %0d, at 2 targets %0d", rate[0], rate[1]);
+      bench_check(rate[0] >= 490, $sformatf("workload: %0d responses per 1000 cycles with data at 1 target, expected at least 490", rate[0]));
+      bench_check(rate[1] >= 735, $sformatf("workload: %0d responses per 1000 cycles with data at 2 targets, expected at least 735", rate[1]));
+      check_credit_balance("workload data");
+      check_counters("workload data", 1);
     endtask
 
     task home_send_wait(string where, int limit);
@@ -2815,6 +2829,7 @@ module gorlitz_sab_tb;
       end
       drain("core reset edge", 12000);
 
+      core_reset_datacheck_sweep();
       core_reset_after_first_beat();
     endtask
 
@@ -2903,6 +2918,60 @@ module gorlitz_sab_tb;
       answer_hold = 0;
       answer_lowest_data = 0;
       check_credit_balance("first beat");
+    endtask
+
+    // Sweep a DAT beat with a DataCheck error across the start of a core reset. The beat is
+    // counted once at every offset, whether it is merged before the reset, at its first
+    // edge, or after it from the receive buffer.
+    task core_reset_datacheck_sweep();
+      vsnp_flit_t v;
+      snp_flit_t snoops [TARGETS];
+      logic [TARGETS-1:0] mask;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint fall;
+      $display("bench: core_reset DataCheck error swept around the reset");
+      cache_auto = 0;
+      cache_shuffle = 0;
+      mask = '0;
+      mask[2] = 1;
+      mask[9] = 1;
+      mask[21] = 1;
+      for (int offset = -8; offset <= 8; offset++) begin
+        partner_vsnp_and_snoops(mask, -1, v, snoops);
+        ring_read(REG_DATACHECK_ERRORS, count_before);
+
+        // queue the responses around the cycle in which core_rst_n falls
+        fall = core_cycle + 12;
+        rsp_queue.push_back(make_rsp(snoops[2], RESP_I));
+        rsp_ready.push_back(fall + offset);
+        dat_queue.push_back(make_beat(snoops[9], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 4'h0, 1));
+        dat_ready.push_back(fall + 1 + offset);
+        dat_queue.push_back(make_beat(snoops[9], DAT_SNP_RESP_DATA, RESP_SC, 1, '1, 4'h0, 0));
+        dat_ready.push_back(fall + 2 + offset);
+        rsp_queue.push_back(make_rsp(snoops[21], RESP_I));
+        rsp_ready.push_back(fall + 3 + offset);
+        while (core_cycle < fall) begin
+          core_cycles(1);
+        end
+
+        // hold the reset for 4 to 8 cycles
+        $display("bench: core reset sweep offset %0d, reset held %0d cycles", offset, 4 + (offset + 8) % 5);
+        core_rst_n = 0;
+        core_cycles(4 + (offset + 8) % 5);
+        core_rst_n = 1;
+        wait_link_up("core reset sweep", 3000);
+        drain("core reset sweep", 12000);
+        ring_cycles(12);
+        ring_read(REG_DATACHECK_ERRORS, count_after);
+        bench_check(count_after == count_before + 1,
+                    $sformatf("core reset sweep: beat at offset %0d, DATACHECK_ERRORS %0d to %0d, expected +1",
+                              offset, count_before, count_after));
+      end
+      check_credit_balance("core reset sweep");
+      check_counters("core reset sweep", 0);
+      cache_auto = 1;
+      cache_shuffle = 1;
     endtask
 
     task test_link_reset();
@@ -3342,6 +3411,35 @@ module gorlitz_sab_tb;
       drain("datacheck loopback", 12000);
       check_credit_balance("datacheck");
       check_counters("datacheck", 1);
+
+      // Two beats for half 0 and none for half 1. The line's parity row still holds an
+      // earlier line's value, so repeat on a few entries.
+      $display("bench: datacheck two beats for one half");
+      cache_auto = 0;
+      cache_shuffle = 0;
+      for (int i = 0; i < 4; i++) begin
+        poisoned = home_poisoned_beats;
+        mask = '0;
+        mask[3 + i] = 1;
+        mask[24 + i] = 1;
+        loopback_transaction(mask, 24 + i, snoops);
+        list.delete();
+        list.push_back(make_rsp(snoops[3 + i], RESP_I));
+        list.push_back(make_beat(snoops[24 + i], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 0, 0));
+        list.push_back(make_beat(snoops[24 + i], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 0, 0));
+        send_in_order(list, 1);
+        drain("datacheck one half", 5000);
+        bench_check(last_cresp.header.poison == 2'b10,
+                    $sformatf("datacheck: one half written, poison %02b, expected 10", last_cresp.header.poison));
+        bench_check(last_cresp.tail.parity[31:0] == data_check_256(last_cresp.data[0]),
+                    $sformatf("datacheck: one half written, d2 parity of half 0 %08h, expected %08h",
+                              last_cresp.tail.parity[31:0], data_check_256(last_cresp.data[0])));
+        bench_check(home_poisoned_beats == poisoned + 1,
+                    $sformatf("datacheck: one half written, the home got %0d poisoned beats, expected 1",
+                              home_poisoned_beats - poisoned));
+      end
+      check_credit_balance("datacheck one half");
+      check_counters("datacheck one half", 1);
     endtask
 
     // the status registers that a power-on reset sets
