@@ -656,6 +656,7 @@ module gorlitz_sab_tb;
   bit rx_ack_before /*verilator public_flat_rw*/;
   bit por_seen /*verilator public_flat_rw*/;
   bit core_reset_alone /*verilator public_flat_rw*/;
+  int tx_stop_cycles /*verilator public_flat_rw*/;
   bit core_armed /*verilator public_flat_rw*/;
   bit link_armed /*verilator public_flat_rw*/;
 
@@ -705,10 +706,17 @@ module gorlitz_sab_tb;
                core_cycle, core_since_release, mesh_tx_linkactivereq, mesh_tx_linkactiveack, mesh_rx_linkactivereq,
                mesh_rx_linkactiveack);
     end
+    // A deactivation that the reset began may still be returning credits when the reset ends,
+    // so the TX request is due three cycles after the later of the two: release and STOP.
+    if (!tx_ack && !mesh_tx_linkactivereq) begin
+      tx_stop_cycles++;
+    end else begin
+      tx_stop_cycles = 0;
+    end
+    if (core_since_release >= 5 && core_since_release < 100 && core_reset_alone && tx_stop_cycles >= 3) begin
+      bench_fail("mesh_tx_linkactivereq low in the third cycle after the core reset and STOP");
+    end
     if (core_since_release == 5 && core_reset_alone) begin
-      if (!tx_ack && !mesh_tx_linkactivereq) begin
-        bench_fail("mesh_tx_linkactivereq low in the third cycle after the core reset");
-      end
       if (rx_req && rx_req_cycles >= 3 && !mesh_rx_linkactiveack) begin
         bench_fail("mesh_rx_linkactiveack low in the third cycle after the core reset");
       end
@@ -2820,6 +2828,7 @@ module gorlitz_sab_tb;
       drain("core reset full", 12000);
       check_credit_balance("core reset full");
       check_counters("core reset full", 0);
+      core_reset_datacheck_sweep();
 
       // An empty-mask vector snoop in the fan-out when the core reset begins is still counted. At
       // a delay of 3 cycles it is in the arrival register in the first cycle of the reset.
@@ -2829,7 +2838,6 @@ module gorlitz_sab_tb;
       end
       drain("core reset edge", 12000);
 
-      core_reset_datacheck_sweep();
       core_reset_after_first_beat();
     endtask
 
@@ -2955,10 +2963,10 @@ module gorlitz_sab_tb;
           core_cycles(1);
         end
 
-        // hold the reset for 4 to 8 cycles
-        $display("bench: core reset sweep offset %0d, reset held %0d cycles", offset, 4 + (offset + 8) % 5);
+        // hold the reset for 4 to 12 cycles
+        $display("bench: core reset sweep offset %0d, reset held %0d cycles", offset, 4 + (offset + 8) % 9);
         core_rst_n = 0;
-        core_cycles(4 + (offset + 8) % 5);
+        core_cycles(4 + (offset + 8) % 9);
         core_rst_n = 1;
         wait_link_up("core reset sweep", 3000);
         drain("core reset sweep", 12000);

@@ -626,9 +626,14 @@ package gorlitz_ref_pkg;
     // the link went down: open entries may be answered with the error response
     function void link_down();
       generation++;
+      // Two link resets with no vector snoop between leave the epoch unknown,
+      // since the epoch is one bit.
       if (epoch_known && !epoch_must_change) begin
         epoch_before_reset = epoch;
         epoch_must_change = 1;
+      end else if (epoch_must_change) begin
+        epoch_known = 0;
+        epoch_must_change = 0;
       end
       foreach (targets[key]) begin
         if (targets[key].state != NEAR_ANSWERED && !targets[key].beat_seen[0] && !targets[key].beat_seen[1]) begin
