@@ -295,6 +295,12 @@ Bits     Field        Meaning
 In an entry that is not partial, every target of the vector snoop's mask has
 its responded bit set and every other slot is 0.
 
+Without contention, the header of a combined response is valid on
+``link_tx_flit`` 9.0 to 9.9 ns after the start of the core cycle in which the
+last response is at the mesh pins, and 10.1 to 10.8 ns when it carries data.
+These are the extremes over 12 clock phases at the rated periods, and the
+spread comes from the crossing into the link clock.
+
 Data flits
 ----------
 

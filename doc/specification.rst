@@ -504,7 +504,9 @@ Latency
 From the last response at the mesh pins to the combined response's header
 written into the transmit FIFO (the write-enable cycle) takes 4 core cycles
 without data and 5 with data, without contention. The specification's bound
-is 6. The bench measures both cases (``FIGURE combiner_latency_cycles``).
+is 6. The write is not visible at the ports, so the bench measures both cases
+at the link pins and reports an upper bound on the write cycle
+(``FIGURE combiner_latency_cycles``).
 
 Port schedules
 ==============
@@ -1043,24 +1045,33 @@ in ``model/ref``. Its runs are:
 Run                           Covers
 ============================  ================================================================
 ``+test=workload``            throughput at 1, 2 and 32 targets with allocation inside the
-                              window, latency without and with data, activity for power
+                              window after a pause of SNP credits, throughput with data at
+                              1 and 2 targets, latency without and with data, activity for
+                              power
 ``+test=merge_pipeline``      back-to-back snoops of one transaction, hit on a closing entry,
-                              full window with eviction, timer close
+                              full window with eviction, timer close, near side rate at 1
+                              and 2 targets
 ``+test=combiner_data``       clean data then PassDirty data, split and interleaved beats
                               (A0 A1 B1 B0), partial data with byte enables, poison on a half
 ``+test=both_directions``     two-target data traffic both ways, both progress within a bound
 ``+test=core_reset``          core reset alone in mid-traffic, credits after reactivation,
-                              error responses, pass-through latency, first-cycle access
+                              error responses, pass-through latency, first-cycle access,
+                              events merged at the reset edge, a reset between the two
+                              beats of a data response
 ``+test=link_reset``          link reset alone in mid-traffic, FIFO clear, link-reset flit
-                              first, epoch drop, first-cycle access
+                              first, epoch drop, first-cycle access, no credit or flit once
+                              ``link_tx_active`` falls, for each cause of a link reset
 ``+test=ring_reset``          ring reset alone in mid-traffic, configuration and CRC
                               unchanged, first-cycle access
-``+test=datacheck``           DataCheck error on snoop data, poisoned data response at home
+``+test=datacheck``           DataCheck error on snoop data, poisoned data response at home,
+                              a line with one half written
 ``+test=partner_reset``       partner reset (``link_rx_active`` falls, link-reset flit), late
-                              combined response of the old epoch dropped and counted
+                              combined response of the old epoch dropped and counted, a
+                              core reset during the link reset's clear
 ``+test=power_on``            accumulator rows cleared before the first allocation,
-                              first-cycle access
-``+test=registers``           ring reads and writes, configuration transfer, CRC status
+                              first-cycle access, ring forwarding under ``por_n``
+``+test=registers``           ring reads and writes, configuration transfer, CRC status,
+                              reads of a counter that moves every cycle
 ``+test=random +seed=1``      mixed random traffic both ways against the reference model
 ============================  ================================================================
 

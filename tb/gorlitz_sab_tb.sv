@@ -2020,7 +2020,7 @@ module gorlitz_sab_tb;
     // synchronizer flops on link_clk, so the flit cannot leave before the second link edge after
     // the write, more than one link period after it. The result is an upper bound on the
     // write-enable cycle, tightened by repeating the measurement at many clock phases.
-    task measure_latency(bit with_data, output int bound, output real best_ns);
+    task measure_latency(bit with_data, output int bound, output real best_ns, output real worst_ns);
       vsnp_flit_t v;
       snp_flit_t snoops [TARGETS];
       logic [TARGETS-1:0] mask;
@@ -2031,6 +2031,7 @@ module gorlitz_sab_tb;
       crossing_ns = link_period;
       bound = 1000;
       best_ns = 1.0e9;
+      worst_ns = 0.0;
       cache_auto = 0;
       cache_shuffle = 0;
       for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
@@ -2064,6 +2065,9 @@ module gorlitz_sab_tb;
           if (latency_ns < best_ns) begin
             best_ns = latency_ns;
           end
+          if (latency_ns > worst_ns) begin
+            worst_ns = latency_ns;
+          end
         end
         core_cycles(20 + random.below(11));
       end
@@ -2079,6 +2083,8 @@ module gorlitz_sab_tb;
       int bound_data;
       real ns_dataless;
       real ns_data;
+      real worst_dataless;
+      real worst_data;
       configure(8'h10, 3'b111);
       counters_baseline();
       for (int i = 0; i < 3; i++) begin
@@ -2097,10 +2103,18 @@ module gorlitz_sab_tb;
                                                rate[i], targets[i]));
       end
 
-      measure_latency(0, bound_dataless, ns_dataless);
-      measure_latency(1, bound_data, ns_data);
+      measure_latency(0, bound_dataless, ns_dataless, worst_dataless);
+      measure_latency(1, bound_data, ns_data, worst_data);
       $display("bench: latency pins to link_tx dataless %.3f ns, data %.3f ns; at most %0d and %0d cycles to the FIFO write (upper bound)",
                ns_dataless, ns_data, bound_dataless, bound_data);
+
+      // The same 12 measurements from the start of the core cycle in which the last response is
+      // at the mesh pins to the start of the link cycle in which the header is on link_tx_flit.
+      $display("bench: latency at the ports dataless %.3f to %.3f ns, data %.3f to %.3f ns",
+               ns_dataless + core_period, worst_dataless + core_period, ns_data + core_period, worst_data + core_period);
+      $display("bench: latency at the ports less one link cycle dataless %.2f to %.2f, data %.2f to %.2f core cycles",
+               (ns_dataless + core_period - link_period) / core_period, (worst_dataless + core_period - link_period) / core_period,
+               (ns_data + core_period - link_period) / core_period, (worst_data + core_period - link_period) / core_period);
       $display("FIGURE combiner_latency_cycles %0d", (bound_data > bound_dataless) ? bound_data : bound_dataless);
 
       // mixed traffic for the power activity
