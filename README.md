@@ -38,9 +38,10 @@ therefore thin for a flat top, as `doc/integration.rst` explains.
 
 ## RTL freeze
 
-The RTL is frozen at commit `574a4bc` (the last change under `rtl/`). The
-outline that the 54% starting utilization gives, and that every run since
-place-8 has used, is fixed with it:
+The RTL is frozen at commit `0bd1eda`, which holds the mends of
+`runs/port_defects.rst` (the last change under `rtl/` is its merge commit
+`4d08aef`). The outline, which every run since place-8 has used, is fixed
+with it:
 
 | Item | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -71,7 +72,8 @@ measured yet.
 | Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-14 |
 | Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-14 |
 | Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,901 um), supply on M5 to M9 | route-9, eco-16, signoff-14 |
-| Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets | bench workload |
+| Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets, also after a pause of SNP credits; with data, 500 at 1 target and 750 at 2, the transmit FIFO's limit | bench workload |
+| Near side rate | one vector snoop every two cycles at 1 target | 500 vector snoops and 484 answers per 1,000 cycles at 1 target, 949 answers at 2 targets | bench merge_pipeline |
 | Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline; at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.8 to 7.6 core cycles without data and 7.7 to 8.3 with data over 12 clock phases | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
