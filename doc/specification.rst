@@ -757,13 +757,14 @@ Resets
 Each of ``por_n``, ``core_rst_n``, ``link_rst_n`` and ``ring_rst_n`` is
 asynchronous and active low. Each is sampled by a two-flop synchronizer in the
 domains it resets, followed by one register that drives the domain's reset
-tree. ``core_rst_n`` also passes a two-flop synchronizer on ``link_clk``, which
-takes the link side out of RUN before the core domain is in reset. Every datapath and control flop uses a synchronous
-reset, because the ASAP7 scan flops have none. The ring node's two output
-registers have no reset, so that they forward under every reset. In ``test_mode`` the
-synchronized resets are held inactive. ``por_n`` resets every domain and all
-persistent state. A domain reset alone resets that domain's other state and
-leaves the persistent state as it is.
+tree. ``core_rst_n`` also passes a two-flop synchronizer on ``link_clk``,
+which takes the link side out of RUN before the core domain is in reset. Every
+datapath and control flop uses a synchronous reset, because the ASAP7 scan
+flops have none. The ring node's two output registers have no reset, so that
+they forward under every reset. In ``test_mode`` the synchronized resets are
+held inactive. ``por_n`` resets every domain and all persistent state. A
+domain reset alone resets that domain's other state and leaves the persistent
+state as it is.
 
 .. list-table::
    :header-rows: 1
