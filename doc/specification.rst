@@ -778,8 +778,9 @@ state as it is.
        update stages; the near tracker's valid bits and the epoch; the
        expander's entry in issue and its remaining mask; the fan-out's vector
        snoop in issue and its list of combiner entries in use; the combiner's
-       draining bits and completion queue; the core configuration copy and
-       its transfer logic; the status counters
+       draining bits and completion queue; the combiner's and the fan-out's
+       event flags; the core configuration copy and its transfer logic; the
+       status counters
    * - link
      - the link configuration copy and its transfer logic
    * - ring
@@ -794,13 +795,13 @@ Power-on reset
 --------------
 
 All four domains are reset, both mesh directions are in STOP, both link
-actives are low, the epoch is 0, the configuration takes its reset values,
-and all counters are 0. After ``por_n`` rises the combiner clears the 128
+actives are low, the epoch is 0, the configuration takes its reset values, and
+all counters are 0. After ``por_n`` rises the combiner clears the 128
 accumulator rows (128 core cycles), and the link side runs one FIFO clear
 before it raises ``link_tx_active``. The first FIFO clear is a link reset, so
-once the link is up the epoch is 1 and ``LINK_RESETS`` reads 1. Once the core domain has left reset, the
-mesh port raises ``mesh_tx_linkactivereq`` and acknowledges an RX activation
-request.
+once the link is up the epoch is 1 and ``LINK_RESETS`` reads 1. Once the core
+domain has left reset, the mesh port raises ``mesh_tx_linkactivereq`` and
+acknowledges an RX activation request.
 
 Core reset alone
 ----------------
