@@ -175,6 +175,8 @@ module response_combiner
   emit_state_t            emit_state;
   logic [1:0]             beat;
   completion_t            head;
+  completion_t            next_entry;
+  logic [1:0]             head_written;
   logic                   head_valid;
   logic                   head_silent;
   logic                   next_wants_line;
@@ -460,29 +462,31 @@ module response_combiner
   end
 
   // emission of the queue head
-  assign head        = queue[0];
-  assign head_valid  = queue_count != '0;
-  assign head_silent = queue_silent[0];
-  assign out_free    = ~out_valid | cresp_out_ready;
+  assign head         = queue[0];
+  assign next_entry   = queue[1];
+  assign head_written = head.half_written;
+  assign head_valid   = queue_count != '0;
+  assign head_silent  = queue_silent[0];
+  assign out_free     = ~out_valid | cresp_out_ready;
 
   // Read the next entry's line while d2 of the head waits. The tail is held in its own
   // register by then, so the read can leave the macros to the next entry.
-  assign next_wants_line = (queue_count > 2'd1) & ~queue_silent[1] & queue[1].owner_valid;
+  assign next_wants_line = (queue_count > 2'd1) & ~queue_silent[1] & next_entry.owner_valid;
   assign read_wanted     = ((emit_state == EMIT_IDLE) & head_valid & ~head_silent & head.owner_valid)
                          | ((emit_state == EMIT_DATA) & (beat == 2'd2) & ~next_line_read & next_wants_line);
   assign read_issue      = ~core_rst & read_wanted & ~possible_write;
-  assign read_index      = (emit_state == EMIT_IDLE) ? head.index : queue[1].index;
+  assign read_index      = (emit_state == EMIT_IDLE) ? head.index : next_entry.index;
 
   // Check byte parity of the line read. The parity macro is written only with the second
   // half, so a line with one half written takes that half's parity from the queue. A half
   // that no beat wrote is poisoned by the header and sent with the parity of its old
   // bytes, so that the receiver counts no parity error for it.
   always_comb begin
-    written_parity = (head.half_written == 2'b11) ? line_parity : {2{queue_parity[0]}};
+    written_parity = (head_written == 2'b11) ? line_parity : {2{queue_parity[0]}};
     for (int h = 0; h < 2; h++) begin
       line_check[32*h +: 32]  = data_check_256(line_data[256*h +: 256]);
-      check_poison[h]         = head.half_written[h] & (line_check[32*h +: 32] != written_parity[32*h +: 32]);
-      kept_parity[32*h +: 32] = head.half_written[h] ? written_parity[32*h +: 32] : line_check[32*h +: 32];
+      check_poison[h]         = head_written[h] & (line_check[32*h +: 32] != written_parity[32*h +: 32]);
+      kept_parity[32*h +: 32] = head_written[h] ? written_parity[32*h +: 32] : line_check[32*h +: 32];
     end
   end
 
