@@ -297,3 +297,94 @@ RTL.
      - ``+test=both_directions`` loads the path. A unit simulation of the
        fan-out that frees scattered entries failed on the earlier RTL and
        passed on the fix; it is not kept in the repository.
+
+Review of the changes at the ports
+==================================
+
+The mends of ``runs/port_defects.rst`` changed the plan in five places: the
+expander's front stage, direct issue in a far tracker read cycle, the
+combiner's next-line read, the link clock synchronizer of ``core_rst_n``, and
+the register read. A review of the changed specification and interface alone
+worked cases through them. The RTL already held the fix for V2, V4 and V5, and
+the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``core_rst_n`` falls just after a link edge and just before a core
+       edge. The core domain's reset is asserted after 2.35 ns, but the link
+       side sees the pin only after 2 ns and ``link_tx_active`` falls at the
+       next link edge, up to 3 ns after the pin. The plan said it is low
+       throughout the reset.
+     - high
+     - None in the RTL. No credit is granted once the link side has seen the
+       pin, and ``link_tx_active`` cannot rise during the reset while
+       ``link_clk`` has the shorter period. The specification states these
+       edge counts in "Core reset alone" and "Clocks and modes".
+     - ``+test=partner_reset`` (core resets swept into a clear) and the port
+       monitors in every run
+   * - V2
+     - A line whose second half is never written (two beats with DataID 00)
+       leaves the parity macro with an older line's parity, so the written
+       half is poisoned and counted, and d2 carries the stale parity.
+     - high
+     - The completion queue keeps ``first_parity``, and the written half is
+       checked and sent with it.
+     - ``+test=datacheck``
+   * - V3
+     - A node whose ring domain is in reset forwards packets without
+       decrementing the hop, so a packet for a node beyond it is taken one
+       node late.
+     - high
+     - None: the interface requires unchanged forwarding in reset. The
+       integration notes tell the ring master to address no node beyond a
+       bridge in ring or power-on reset.
+     - ``+test=power_on`` and ``+test=ring_reset`` check the forwarding; the
+       system rule has no test
+   * - V4
+     - A vector snoop that went straight to the fan-out in a far tracker read
+       cycle has no row in the far tracker. After a core reset in its issue
+       the remaining SNPs need its address and opcode.
+     - high
+     - The issue fields are flops without reset, and the plan now lists them
+       with the vector snoop in issue.
+     - ``+test=core_reset`` and ``+test=random``; no test aims a reset at such
+       a vector snoop
+   * - V5
+     - A faulty partner sends a second combined response for the near tag
+       that the expander is answering. Its lookup finds the entry open, so
+       the entry would be answered twice and a later reuse of the tag lost.
+     - high
+     - A tag freed in the cycle of a lookup or of the hand-over to issue
+       counts as not open, so the second response is dropped and counted in
+       ``PROTOCOL_ERRORS``. The interface has the row.
+     - none: the bench sends no repeated combined response
+   * - V6
+     - The interface's latency at the ports was given as 9.0 to 9.9 ns and
+       10.1 to 10.8 ns, although 8.96 ns was measured and a header with data
+       leaves one core cycle after one without.
+     - low
+     - The interface gives the measured extremes with their run and says that
+       other phases can add up to about one link cycle.
+     - ``+test=workload``
+   * - V7
+     - The specification's latency bound of 6 core cycles counts to the
+       header's write into the transmit FIFO. With data the last data flit
+       is written in cycle 8.
+     - medium
+     - None. The plan reads the bound as the header's write, 4 cycles without
+       data and 5 with; the README gives both figures.
+     - ``+test=workload``
+   * - V8
+     - The plan did not describe the next-line read in the d2 cycle, the copy
+       of a register read, or the event flags that only power-on resets.
+     - low
+     - Described in "Completion queue", the register map and "Resets".
+     - --

@@ -114,7 +114,10 @@ the clocks must run while a reset is low.
   link reset of either bridge is a link reset for both bridges of a link, so
   expect the partner's ``link_tx_active`` to fall and error responses
   (NDERR) to reach the homes for snoops that were open. A ring reset alone
-  changes no configuration.
+  changes no configuration. While a bridge's ring domain is in reset, its
+  node forwards every packet unchanged, without decrementing the hop, so a
+  packet addressed to a node beyond it arrives one node late. Address no
+  node beyond a bridge in ring or power-on reset.
 - ``test_mode`` must be 0 in functional operation. In shift mode the
   synchronized resets are held inactive.
 

@@ -295,11 +295,13 @@ Bits     Field        Meaning
 In an entry that is not partial, every target of the vector snoop's mask has
 its responded bit set and every other slot is 0.
 
-Without contention, the header of a combined response is valid on
-``link_tx_flit`` 9.0 to 9.9 ns after the start of the core cycle in which the
-last response is at the mesh pins, and 10.1 to 10.8 ns when it carries data.
-These are the extremes over 12 clock phases at the rated periods, and the
-spread comes from the crossing into the link clock.
+Without contention, a header with data is written into the transmit FIFO one
+core cycle later than one without. From the start of the core cycle in which
+the last response is at the mesh pins to the start of the link cycle in which
+the header is valid on ``link_tx_flit``, the testbench's workload run measured
+8.96 to 9.88 ns without data and 10.10 to 10.80 ns with data, over 12 clock
+phases at the rated periods. The spread comes from the crossing into the link
+clock, so other phases can give up to about one link cycle more.
 
 Data flits
 ----------
@@ -316,7 +318,9 @@ d2    127:0     reserved, 0
 ====  ========  ============================================================
 
 The expander recomputes DataCheck from the data it sends, and sets the Poison
-bits of a half that differs from d2's parity.
+bits of a half that differs from d2's parity. A half that no beat wrote is
+sent as the data buffer holds it, with its parity computed from those bytes,
+and is marked only by the header's poison bit.
 
 Link-reset flit
 ---------------
@@ -382,8 +386,8 @@ Byte   Content              Meaning
 
 A node takes a packet whose hop is 0 and whose op is read or write:
 
-- Read: the node replaces bytes 2 to 5 with the register's value and forwards
-  the packet with op 00.
+- Read: the node replaces bytes 2 to 5 with the register's value, taken once
+  as byte 2 passes, and forwards the packet with op 00.
 - Write: the node writes bytes 2 to 5 into the register in the cycle after
   byte 5, and forwards the packet with op 00 and the data unchanged.
 
@@ -578,7 +582,11 @@ resource. Where the order is free, the bench must accept every order listed.
    * - Status read while a snapshot is taken
      - The last complete snapshot
    * - Ring packet while the ring domain is in reset
-     - Forwarded unchanged and not acted on
+     - Forwarded unchanged and not acted on. Its hop is not decremented
+   * - A second combined response for the near tag that the expander is
+       answering
+     - Counted in ``PROTOCOL_ERRORS`` and dropped with its data flits, as for a
+       near tag that is not open
    * - A second cause of link reset during a link reset
      - Before the core side has acknowledged the clear, the reset is extended
        (one epoch toggle, one ``LINK_RESETS`` count); later, a new link reset

@@ -200,7 +200,9 @@ beats of a line may arrive apart and interleaved with other responses, so:
   their data is dropped.
 - The parity macro is written once, in the same access as the second half,
   with the second half's parity and the first half's parity read back from the
-  accumulator row (``first_parity``).
+  accumulator row (``first_parity``). A line whose second half is never
+  written leaves the parity macro as it was, so the completion queue also
+  keeps ``first_parity``, and the written half is checked and sent with it.
 - The stored parity is computed from the data as it arrived. A beat whose
   DataCheck differs from its data is counted in ``DATACHECK_ERRORS`` and
   poisons the half that it writes.
@@ -358,8 +360,9 @@ to a free fan-out. It then takes a far tracker entry without a macro write,
 and the arrival register takes no new vector snoop in that cycle. The read
 data is issued in the next cycle.
 
-The vector snoop in issue (its entry and remaining mask) is persistent (reset
-by power-on only). Its combiner entry already expects a response from every
+The vector snoop in issue (its entry, remaining mask, address, opcode, NS and
+RetToSrc target) is held in flops that a core reset leaves as they are, and
+its valid bit is reset by power-on only. Its combiner entry already expects a response from every
 target of the mask, so at a link reset, and after a core reset, the fan-out
 finishes issuing it and the entry drains. Vector snoops that have not started
 are dropped with their far tracker entries at a link reset.
@@ -488,7 +491,7 @@ Completion queue
 ----------------
 
 Completed entries leave in completion order through a queue of 3 entries,
-which holds each entry's header fields. The read stage takes a response only
+which holds each entry's header fields and ``first_parity``. The read stage takes a response only
 when the queue will still have a free place for it after the response in the
 merge stage, so the merge stage never stalls. The queue and the line read are
 the combiner's own, and they show at the ports only as throughput.
@@ -496,7 +499,12 @@ the combiner's own, and they show at the ports only as throughput.
 A line is read for the head of the queue in a cycle whose merge stage holds no
 DAT beat. While a read waits, the read stage takes no DAT beat, so the read
 waits at most one cycle. The data macros hold their read data until the next
-read, and the line is sent from them as d0 and d1.
+read, and the line is sent from them as d0 and d1. The tail (parity and byte
+enables) is registered when d1 is loaded, so the line of the next entry in
+the queue is read in the cycle in which d2 waits, and that entry's header
+follows d2 at once. To keep that read free, the read stage takes no DAT beat
+in the d1 cycle when the next entry needs its line. Each entry with data then
+holds the output register for four cycles.
 
 Latency
 -------
@@ -742,11 +750,11 @@ a four-phase request and acknowledge whose data is held until it is
 acknowledged.
 
 The function does not depend on the ratio of the three functional clocks,
-because every crossing is one of these, with one exception. ``link_tx_active``
-stays low through a core reset only while ``link_clk`` is faster than
-``core_clk``, since the link side sees ``core_rst_n`` two ``link_clk`` edges
-after the pin and the core domain enters reset two ``core_clk`` edges after
-it. Throughput, latency and every bound
+because every crossing is one of these, with one exception. The link side
+sees ``core_rst_n`` at most two ``link_clk`` periods after the pin falls, and
+the core domain's reset is asserted at least two ``core_clk`` periods after it.
+``link_tx_active`` therefore cannot rise during a core reset only while
+``link_clk`` has the shorter period. Throughput, latency and every bound
 given in cycles of one clock (such as "within 8 ``ring_clk`` cycles") hold at
 the rated periods of the table above, which are the periods the testbench
 runs.
@@ -778,8 +786,8 @@ state as it is.
        update stages; the near tracker's valid bits and the epoch; the
        expander's entry in issue and its remaining mask; the fan-out's vector
        snoop in issue and its list of combiner entries in use; the combiner's
-       draining bits and completion queue; the combiner's and the fan-out's
-       event flags; the core configuration copy and its transfer logic; the
+       draining bits and completion queue; the one-cycle event flags of the
+       combiner and the fan-out that feed the counters; the core configuration copy and its transfer logic; the
        status counters
    * - link
      - the link configuration copy and its transfer logic
@@ -817,8 +825,9 @@ Core reset alone
    come back. It does not acknowledge an RX activation while in reset.
 2. After the reset the bridge raises ``mesh_tx_linkactivereq`` again. Credits
    restart in each direction only in RUN.
-3. A core reset is a link reset. ``link_tx_active`` is low while the core
-   domain is in reset, and the link reset proceeds as below.
+3. A core reset is a link reset. ``link_tx_active`` falls at most three
+   ``link_clk`` cycles after ``core_rst_n`` falls, does not rise while the
+   core domain is in reset, and the link reset proceeds as below.
 4. Near side. Merge window entries stay and close normally after the reset.
    Every open near tracker entry is answered with the error response once the
    TX direction is in RUN again, and the epoch toggles.

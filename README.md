@@ -38,9 +38,8 @@ therefore thin for a flat top, as `doc/integration.rst` explains.
 
 ## RTL freeze
 
-The RTL is frozen at commit `0bd1eda`, which holds the mends of
-`runs/port_defects.rst` (the last change under `rtl/` is its merge commit
-`4d08aef`). The outline, which every run since place-8 has used, is fixed
+The RTL is frozen at commit `03516e4`, the last change under `rtl/`, which
+completes the mends of `runs/port_defects.rst`. The outline, which every run since place-8 has used, is fixed
 with it:
 
 | Item | Width (um) | Height (um) | Area (um2) |
@@ -74,7 +73,7 @@ measured yet.
 | Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,901 um), supply on M5 to M9 | route-9, eco-16, signoff-14 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets, also after a pause of SNP credits; with data, 500 at 1 target and 750 at 2, the transmit FIFO's limit | bench workload |
 | Near side rate | one vector snoop every two cycles at 1 target | 500 vector snoops and 484 answers per 1,000 cycles at 1 target, 949 answers at 2 targets | bench merge_pipeline |
-| Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline; at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.8 to 7.6 core cycles without data and 7.7 to 8.3 with data over 12 clock phases | bench workload |
+| Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline, and d0 to d2 follow in cycles 6 to 8 (design review V7); at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.8 to 7.6 core cycles without data and 7.7 to 8.3 with data over 12 clock phases | bench workload |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
 | Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-7 |
