@@ -777,6 +777,7 @@ module gorlitz_sab_tb;
     vsnp_flit_t           vsnp;
     cresp_message_t       cresp;
     longint               ready;
+    bit                   repeated;
   endclass
 
   logic   partner_active /*verilator public_flat_rw*/;
@@ -876,6 +877,7 @@ module gorlitz_sab_tb;
     p = new();
     p.kind = LINK_VSNP;
     p.vsnp = v;
+    p.repeated = 0;
     p.flits.push_back(FLIT_BITS'(v));
     p.ready = link_cycle;
     return p;
@@ -886,6 +888,7 @@ module gorlitz_sab_tb;
     p = new();
     p.kind = LINK_CRESP;
     p.cresp = m;
+    p.repeated = 0;
     cresp_flits(m, p.flits);
     p.ready = ready;
     return p;
@@ -1205,6 +1208,9 @@ module gorlitz_sab_tb;
             if (partner_current.kind == LINK_VSNP) begin
               void'(model.partner_vsnp_sent(partner_current.vsnp));
               partner_vsnps_sent++;
+            end else if (partner_current.repeated) begin
+              model.expected_protocol_errors++;
+              partner_cresps_sent++;
             end else begin
               model.partner_cresp_sent(partner_current.cresp);
               partner_cresps_sent++;
@@ -3252,6 +3258,7 @@ module gorlitz_sab_tb;
       bench_check(model.expected_old_epoch_drops >= 1, "partner reset: the late combined response was not of the old epoch");
       check_counters("partner reset", 1);
       core_reset_in_clear();
+      repeated_combined_response();
     endtask
 
     // a short core reset near the end of the clear that a partner reset started
@@ -3292,6 +3299,94 @@ module gorlitz_sab_tb;
       drain("core reset in clear", 12000);
       check_credit_balance("core reset in clear");
       check_counters("core reset in clear", 0);
+    endtask
+
+    // A faulty partner sends a second combined response for the near tag that the expander
+    // is answering. The gap sweeps its arrival over the issue of the first one and the cycle
+    // that frees the tag. The second one is dropped and counted, and the tag then serves
+    // its next transaction normally.
+    task repeated_combined_response();
+      logic [LINE_ADDR_BITS-1:0] addr;
+      logic [TXN_ID_BITS-1:0] txn;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      partner_message first;
+      partner_message second;
+      longint start;
+      int tag;
+      int gap;
+      int waited;
+      bit reused;
+      $display("bench: partner_reset repeated combined response");
+      answer_partial_percent = 0;
+      answer_poison_percent = 0;
+
+      // settle the near tracker's free tag search on the lowest tags, which are then reused
+      for (int i = 0; i < 2; i++) begin
+        home_transaction(random_mask(3), -1, 0, i, addr, txn);
+        drain("repeated combined response start", 3000);
+      end
+      for (int round = 0; round < 16; round++) begin
+        gap = round % 8;
+        answer_lowest_data = (round >= 8);
+        answer_data_percent = 0;
+        ring_read(REG_PROTOCOL_ERRORS, count_before);
+
+        // hold the answer to a vector snoop of five targets
+        answer_hold = 1;
+        home_transaction(random_mask(5), -1, 0, round, addr, txn);
+        waited = 0;
+        while (answers.size() == 0 && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench_check(answers.size() == 1, $sformatf("repeated combined response: %0d answers held", answers.size()));
+        if (answers.size() == 0) begin
+          break;
+        end
+        first = answers.pop_front();
+        tag = int'(first.cresp.header.near_tag);
+
+        // send it twice, the second copy a set number of link cycles after the first ends
+        second = make_cresp_message(first.cresp, 0);
+        second.repeated = 1;
+        link_cycles(1);
+        start = link_cycle + 1;
+        first.ready = start;
+        second.ready = start + first.flits.size() + gap;
+        partner_queue.push_back(first);
+        partner_queue.push_back(second);
+        waited = 0;
+        while ((partner_queue.size() > 0 || partner_current != null) && waited < 200) begin
+          link_cycles(1);
+          waited++;
+        end
+        drain("repeated combined response", 3000);
+        ring_cycles(12);
+        ring_read(REG_PROTOCOL_ERRORS, count_after);
+        $display("bench: tag %0d answered twice, %0d flits each, %0d link cycles apart: PROTOCOL_ERRORS %0d to %0d",
+                 tag, first.flits.size(), gap, count_before, count_after);
+        bench_check(count_after == count_before + 1,
+                    $sformatf("repeated combined response: tag %0d, gap %0d, PROTOCOL_ERRORS rose by %0d, expected 1",
+                              tag, gap, int'(count_after) - int'(count_before)));
+
+        // new transactions until one takes the same tag
+        answer_hold = 0;
+        answer_lowest_data = 0;
+        answer_data_percent = 30;
+        reused = 0;
+        for (int attempt = 0; attempt < 4 && !reused; attempt++) begin
+          home_transaction(random_mask(3), -1, 0, attempt, addr, txn);
+          drain("repeated combined response reuse", 3000);
+          reused = int'(last_vsnp.near_tag) == tag;
+        end
+        bench_check(reused, $sformatf("repeated combined response: tag %0d not taken again in 4 transactions", tag));
+      end
+      answer_data_percent = 30;
+      answer_partial_percent = 4;
+      answer_poison_percent = 5;
+      check_credit_balance("repeated combined response");
+      check_counters("repeated combined response", 1);
     endtask
 
     task test_ring_reset();
