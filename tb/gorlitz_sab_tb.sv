@@ -263,6 +263,12 @@ module gorlitz_sab_tb;
   int     cut_delay /*verilator public_flat_rw*/;
   longint cut_at /*verilator public_flat_rw*/;
 
+  bit                        snoop_reset_armed /*verilator public_flat_rw*/;
+  logic [LINE_ADDR_BITS-1:0] snoop_reset_addr /*verilator public_flat_rw*/;
+  longint                    snoop_reset_count /*verilator public_flat_rw*/;
+  real                       snoop_reset_sent_ns /*verilator public_flat_rw*/;
+  real                       snoop_reset_ns /*verilator public_flat_rw*/;
+
   localparam int CUT_NONE = 0;
   localparam int CUT_LINK = 1;
   localparam int CUT_CORE = 2;
@@ -536,6 +542,15 @@ module gorlitz_sab_tb;
           cache_snoops++;
           f = model.cache_snoop_seen(s);
           cache_take_snoop(s, f);
+
+          // assert core_rst_n in the cycle that shows the first snoop to this address
+          if (snoop_reset_armed && s.addr == snoop_reset_addr) begin
+            core_rst_n = 0;
+            snoop_reset_armed = 0;
+            snoop_reset_count = cache_snoops;
+            snoop_reset_ns = $realtime;
+            $display("bench: core reset at core cycle %0d, at the first snoop to %0h", core_cycle, s.addr);
+          end
         end
       end else if (c == RSP) begin
         rsp_flit_t r;
@@ -1206,6 +1221,9 @@ module gorlitz_sab_tb;
                        partner_current.kind == LINK_VSNP ? partner_current.vsnp.epoch : partner_current.cresp.header.epoch);
             end
             if (partner_current.kind == LINK_VSNP) begin
+              if (snoop_reset_armed && partner_current.vsnp.addr == snoop_reset_addr) begin
+                snoop_reset_sent_ns = $realtime;
+              end
               void'(model.partner_vsnp_sent(partner_current.vsnp));
               partner_vsnps_sent++;
             end else if (partner_current.repeated) begin
@@ -1520,6 +1538,11 @@ module gorlitz_sab_tb;
     cut_mode = CUT_NONE;
     cut_delay = 0;
     cut_at = -1;
+    snoop_reset_armed = 0;
+    snoop_reset_addr = '0;
+    snoop_reset_count = 0;
+    snoop_reset_sent_ns = 0.0;
+    snoop_reset_ns = 0.0;
     partner_send_enable = 1;
     answer_hold = 0;
     answer_delay_min = 4;
@@ -2859,6 +2882,132 @@ module gorlitz_sab_tb;
       drain("core reset edge", 12000);
 
       core_reset_after_first_beat();
+      direct_vsnp_reset_in_issue();
+    endtask
+
+    // Core reset in the issue of a vector snoop that went straight to the fan-out in a far
+    // tracker read cycle, so that it has no far tracker row. A backlog of single-target
+    // vector snoops waits behind paused SNP credits, and the arrival is swept over the read
+    // cycles after the credits resume. Responses are held until the link is up again, so
+    // every one is late and the counts are exact.
+    task direct_vsnp_reset_in_issue();
+      vsnp_flit_t v;
+      logic [TARGETS-1:0] seen;
+      longint snoops_before;
+      real direct_ns;
+      real latency;
+      int backlog;
+      int waited;
+      int count;
+      int ahead;
+      int snoops_in_reset;
+      int direct_rounds;
+      $display("bench: core_reset in the issue of a vector snoop that passed a far tracker read");
+      counters_baseline();
+      direct_rounds = 0;
+      direct_ns = 0.0;
+      for (int round = 0; round <= 8; round++) begin
+        rx_send_enable[RSP] = 0;
+        rx_send_enable[DAT] = 0;
+
+        // a backlog behind the SNP credits that the bridge still holds
+        backlog = 0;
+        snoops_before = cache_snoops;
+        if (round > 0) begin
+          tx_grant_enable[SNP] = 0;
+          core_cycles(4);
+          backlog = tx_outstanding[SNP] + 16;
+          snoops_before = cache_snoops;
+          for (int i = 0; i < backlog; i++) begin
+            partner_queue_vsnp(1);
+          end
+          waited = 0;
+          while ((partner_vsnp_queue.size() > 0 || partner_current != null) && waited < 400) begin
+            core_cycles(1);
+            waited++;
+          end
+          core_cycles(30);
+        end
+
+        // resume credits and send the vector snoop a few link cycles later
+        tx_grant_enable[SNP] = 1;
+        link_cycles(1 + round);
+        v = partner_new_vsnp(12);
+        partner_in_flight++;
+        snoops_seen.delete();
+        snoop_reset_addr = v.addr;
+        snoop_reset_armed = 1;
+        partner_vsnp_queue.push_back(make_vsnp_message(v));
+        waited = 0;
+        while (snoop_reset_armed && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench_check(!snoop_reset_armed, "direct vector snoop: no SNP for it");
+        snoop_reset_armed = 0;
+
+        // A vector snoop that waits is written and read back first, so its first SNP comes
+        // at least two cycles later than in round 0, which has no backlog.
+        ahead = backlog - int'(snoop_reset_count - 1 - snoops_before);
+        latency = snoop_reset_ns - snoop_reset_sent_ns;
+        if (round == 0) begin
+          direct_ns = latency;
+        end else if (ahead > 0 && latency < direct_ns + 1.5 * core_period) begin
+          direct_rounds++;
+        end
+        core_cycles(30);
+        count = 0;
+        foreach (snoops_seen[i]) begin
+          if (snoops_seen[i].addr == v.addr) begin
+            count++;
+          end
+        end
+        bench_check(count < 12, "direct vector snoop: every SNP left before the reset ended");
+        snoops_in_reset = count;
+        core_rst_n = 1;
+        wait_link_up("direct vector snoop", 3000);
+
+        // every target snooped once, with the fields of the vector snoop
+        waited = 0;
+        count = 0;
+        while (count < 12 && waited < 400) begin
+          core_cycles(1);
+          waited++;
+          count = 0;
+          foreach (snoops_seen[i]) begin
+            if (snoops_seen[i].addr == v.addr) begin
+              count++;
+            end
+          end
+        end
+        seen = '0;
+        foreach (snoops_seen[i]) begin
+          if (snoops_seen[i].addr == v.addr) begin
+            int target;
+            target = int'(snoops_seen[i].tgt_id[TARGET_BITS-1:0]);
+            bench_check(!seen[target] && snoops_seen[i].opcode == v.opcode && snoops_seen[i].ns == v.ns,
+                        $sformatf("direct vector snoop: target %0d snooped again or with opcode %0h ns %0d, expected %0h %0d",
+                                  target, snoops_seen[i].opcode, snoops_seen[i].ns, v.opcode, v.ns));
+            seen[target] = 1'b1;
+          end
+        end
+        $display("bench: vector snoop %0d link cycles after %0d singles, %0d of them waiting at its first SNP, which came %.3f ns after it was sent, %0d SNPs after the reset",
+                 1 + round, backlog, ahead, latency, 12 - snoops_in_reset);
+        bench_check(seen == v.mask, $sformatf("direct vector snoop: targets %08h snooped of mask %08h", seen, v.mask));
+        rx_send_enable[RSP] = 1;
+        rx_send_enable[DAT] = 1;
+        drain("direct vector snoop", 12000);
+      end
+      $display("bench: %0d of 8 vector snoops went straight to the fan-out past waiting ones", direct_rounds);
+      bench_check(direct_rounds > 0, "direct vector snoop: none went straight to the fan-out past waiting ones");
+
+      // normal traffic on the entries afterwards
+      start_mixed_traffic();
+      traffic(600);
+      stop_traffic();
+      drain("direct vector snoop traffic", 12000);
+      check_credit_balance("direct vector snoop");
+      check_counters("direct vector snoop", 1);
     endtask
 
     // core resets swept around the first beat of a data response at the pins
