@@ -355,8 +355,8 @@ the plan now states it.
      - high
      - The issue fields are flops without reset, and the plan now lists them
        with the vector snoop in issue.
-     - ``+test=core_reset`` and ``+test=random``; no test aims a reset at such
-       a vector snoop
+     - ``+test=core_reset``: a core reset at the first SNP of a vector snoop
+       that passed a far tracker read
    * - V5
      - A faulty partner sends a second combined response for the near tag
        that the expander is answering. Its lookup finds the entry open, so
@@ -365,7 +365,8 @@ the plan now states it.
      - A tag freed in the cycle of a lookup or of the hand-over to issue
        counts as not open, so the second response is dropped and counted in
        ``PROTOCOL_ERRORS``. The interface has the row.
-     - none: the bench sends no repeated combined response
+     - ``+test=partner_reset``: a second copy 0 to 7 link cycles behind the
+       first, with and without data
    * - V6
      - The interface's latency at the ports was given as 9.0 to 9.9 ns and
        10.1 to 10.8 ns, although 8.96 ns was measured and a header with data

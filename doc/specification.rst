@@ -1068,7 +1068,8 @@ Run                           Covers
 ``+test=core_reset``          core reset alone in mid-traffic, credits after reactivation,
                               error responses, pass-through latency, first-cycle access,
                               events merged at the reset edge, a reset between the two
-                              beats of a data response
+                              beats of a data response, a reset in the issue of a vector
+                              snoop that passed a far tracker read
 ``+test=link_reset``          link reset alone in mid-traffic, FIFO clear, link-reset flit
                               first, epoch drop, first-cycle access, no credit or flit once
                               ``link_tx_active`` falls, for each cause of a link reset
@@ -1078,7 +1079,8 @@ Run                           Covers
                               a line with one half written
 ``+test=partner_reset``       partner reset (``link_rx_active`` falls, link-reset flit), late
                               combined response of the old epoch dropped and counted, a
-                              core reset during the link reset's clear
+                              core reset during the link reset's clear, a repeated
+                              combined response for the near tag in issue
 ``+test=power_on``            accumulator rows cleared before the first allocation,
                               first-cycle access, ring forwarding under ``por_n``
 ``+test=registers``           ring reads and writes, configuration transfer, CRC status,

@@ -130,9 +130,6 @@ Weaknesses left
   schedule and not checked by a test.
 - The ring read test catches a mixed read by chance (4 of 68 reads on
   ``ca2ed93``), and no test checks the 10-cycle age of a read.
-- The bench never sends a second combined response for a near tag while the
-  expander answers it, so the compare of a tag freed in its own lookup cycle,
-  which drops the second one, is not checked.
 - The near side's rate for single-target entries with data is not measured.
 - ``link_tx_active`` stays low through a core reset only while ``link_clk``
   is faster than ``core_clk``, as the specification states.
