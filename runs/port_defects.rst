@@ -117,6 +117,12 @@ Bench changes beside the tests
   after ``por_n`` falls, before the link domain is in reset.
 - The workload run also reports the latency at the ports over its 12 clock
   phases.
+- Two phases follow the review of the changed plan (design review V4 and
+  V5): a core reset at the first SNP of a vector snoop that passed a far
+  tracker read (core_reset), and a second copy of a combined response 0 to 7
+  link cycles behind the first (partner_reset). Both pass. Each failed on a
+  scratch copy of the RTL with its fix taken out (the issue fields cleared at
+  a core reset, and the freed-tag compare removed).
 
 Coverage is 99.1% of lines and 98.3% of branches, and the mutant draws catch
 27 of 30 and 18 of 20, with the five survivors of ``runs/mutants_first.rst``.
