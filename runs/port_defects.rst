@@ -8,7 +8,7 @@ floorplan check. Each RTL defect was mended at its cause, and each got a test
 in one of the bench's twelve runs that fails on the RTL of ``ca2ed93`` and
 passes on the new RTL. The documents were not changed to fit the RTL. The
 RTL freeze moves to the commit of these changes, and the design was laid out
-again from synthesis (runs place-17 to views-9 below).
+again from synthesis (runs place-18 to views-9 below).
 
 Defects and tests
 =================
@@ -126,6 +126,62 @@ Bench changes beside the tests
 
 Coverage is 99.1% of lines and 98.3% of branches, and the mutant draws catch
 27 of 30 and 18 of 20, with the five survivors of ``runs/mutants_first.rst``.
+
+The new layout
+==============
+
+``make final`` of commit ``8814c7a`` (place-17) was stopped in the clock tree
+step. The four-state reset simulation had failed to compile the new
+combiner, because Icarus aborts on a member select of an unpacked array
+element::
+
+    rtl/response_combiner.sv:470: assert: ../elab_expr.cc:2677: failed assertion base_index.size()+1 == net->packed_dimensions()
+
+Commit ``03516e4`` names that queue entry, and the head's written halves,
+as signals of their own, with the same logic. ``make final`` of it ran from
+synthesis on 8 threads (place-18 to final-14), then ``signoff run --record``
+(signoff-17) and the project's own checks and views (views-9). The flow
+scripts are those of final-12. The constraints bound ``core_rst_n`` by the
+link period (1,000 ps) in place of the core period, since it now also feeds
+a synchronizer on ``link_clk``.
+
+==============================  ======================  ======================
+Figure                          final-12 (``ca2ed93``)  final-14 (``03516e4``)
+==============================  ======================  ======================
+Cells at synthesis              56,962                  57,667
+Starting utilization            53.70%                  54.23%
+Setup at global route (SS)      --                      +5.9 ps
+Setup, sign-off (func, SS)      +29.8 ps                +20.6 ps
+Hold, sign-off (FF)             +5.1 ps (shift)         +5.8 ps (func and shift)
+Hold, sign-off (SS)             +13.7 ps                +11.9 ps
+Core skew with macro pins (SS)  78.5 ps                 78.2 ps
+Core insertion func / shift     326.9 / 344.3 ps        330.7 / 339.8 ps
+Worst macro lead (FF)           26.4 ps                 25.2 ps
+Hold buffers                    2.26% (2,020)           1.76% (1,565)
+SLVT share                      15.54%                  14.95%
+Standard-cell area              8,756.9 um2             8,878.1 um2
+Final utilization               55.84%                  56.23%
+Wire                            703,901 um              707,625 um
+Workload power                  167.2 mW                169.0 mW
+IR drop VDD / VSS               1.49% / 1.37%           1.49% / 1.37%
+Detailed route, ECO             38.8, about 70 min      36.9, 94.3 min
+==============================  ======================  ======================
+
+The sign-off run ends::
+
+    SIGNOFF PASS gorlitz_sab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst setup path runs from the combiner's output valid into a
+completion queue register, and its worst hold at FF is a scan input of the
+fan-out's issue address behind a pass-through register (``runs/worst_paths.rst``).
+The ECO repaired shift hold from -2.0 ps with 26 buffers, and func needed
+no repair. The views' own sessions without input drivers read shift hold at
+FF of -4.6 ps, against -3.2 ps on final-12, met with the specification's
+port driver.
+
+The clock tree check passes in both modes, but with less margin than on
+final-12: the worst macro lead is 25.2 ps against its floor of 25 ps, from a
+data buffer macro to the completion queue flops that drive its address.
 
 Weaknesses left
 ===============

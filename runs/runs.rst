@@ -1259,3 +1259,93 @@ not reached or the figure was not measured.
      - --
      - 8,777
      - ``signoff_sixth.rst``
+   * - place-17
+     - ``make final`` of commit ``8814c7a`` (the RTL of ``runs/port_defects.rst``); stopped in the clock tree step, because the four-state reset simulation could not compile the combiner
+     - placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``port_defects.rst``
+   * - place-18
+     - synthesis to detailed placement of commit ``03516e4``, the frozen RTL (8 threads)
+     - detailed placement; 57,667 cells and 7,500.5 um2 at synthesis; starting utilization 54.23% (8,264.5 um2 of cells after the scan swap); 16 chains of 675 or 676 flops
+     - +28.4
+     - 0
+     - -3.8
+     - --
+     - --
+     - 8,264
+     - ``port_defects.rst``
+   * - cts-22
+     - clock trees, macro taps and repair on place-18
+     - clock tree repair: setup +27.2 ps at SS, hold +24.2 ps at SS and +9.5 ps at FF
+     - +27.2
+     - 0
+     - +9.5
+     - --
+     - --
+     - --
+     - ``port_defects.rst``
+   * - grt-20
+     - global route, its repair and the hold repair of each mode on cts-22
+     - global route with no overflow; hold +10.0 ps at FF in both modes after the hold repair
+     - +5.9
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - ``port_defects.rst``
+   * - route-11
+     - detailed route of grt-20
+     - no marker (36.9 min, 25.3 GB), 707,704 um
+     - +18.0
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - ``port_defects.rst``
+   * - eco-19
+     - the ECO of ``make final`` on route-11
+     - no marker (94.3 min): one clock cell added and 34 moved or resized, 26 shift hold buffers and 4,752 nets routed again, no func repair; hold +5.8 ps at FF in both modes
+     - +20.6
+     - 0
+     - +5.8
+     - --
+     - 0
+     - --
+     - ``port_defects.rst``
+   * - final-14
+     - fill, final report and GDS of eco-19
+     - GDS; own checks pass: core skew 78.2 ps at SS with the macro pins, worst macro lead 25.2 ps at FF, hold buffers 1.76% (1,565), SLVT 14.95%, 56.23% final utilization; scan shift simulation passes
+     - +20.6
+     - 0
+     - +5.8
+     - --
+     - --
+     - 8,878
+     - ``port_defects.rst``
+   * - signoff-17
+     - ``signoff run --record`` on final-14
+     - SIGNOFF PASS: 28 passed; IR drop 1.49% / 1.37%, 169.0 mW, 707,625 um
+     - +20.6
+     - 0
+     - +5.8
+     - --
+     - drc passed
+     - 8,878
+     - ``port_defects.rst``
+   * - views-9
+     - ``make views`` on final-14
+     - views written; views check passes; the view sessions without input drivers read shift hold -4.6 ps at FF (an ideal input edge)
+     - +20.6
+     - 0
+     - +5.8
+     - --
+     - --
+     - 8,878
+     - ``port_defects.rst``
