@@ -11,36 +11,36 @@ asynchronous functional clocks plus a scan clock.
 
 ![Routed layout](doc/images/gorlitz_sab_routed.png)
 
-*M2 to M9 of the final GDS of run final-12 (`make gds-image`). The supply straps run
+*M2 to M9 of the final GDS of run final-14 (`make gds-image`). The supply straps run
 on M5 to M9, the pass-through pins line the west and east edges, and the macro rows
 stand along the north and south edges. The placement of run place-5 is in
 `doc/images/gorlitz_sab_placed.png` and the congestion map of global route run
 grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 
-`signoff run` signs the design off: run signoff-14 on the GDS of run final-12 ends
-**SIGNOFF PASS** (29 checks passed; `runs/cts_twelfth.rst`), in both modes at
-SS, TT and FF. Worst setup is +29.8 ps (func, SS), worst hold +5.1 ps (shift, FF,
-a transmit FIFO read pointer into its synchronizer), static IR drop 1.49% / 1.37%,
-and workload power 167.2 mW. The project's own checks pass on final-12 as well, the
-clock trees' macro lead included, and `signoff/pending` is empty.
+`signoff run` signs the design off: run signoff-17 on the GDS of run final-14 ends
+**SIGNOFF PASS** (28 checks passed, and the run recorded its figures in
+`runs/signoff.csv`), in both modes at SS, TT and FF. Worst setup is +20.6 ps
+(func, SS), worst hold +5.8 ps (func and shift, FF, a scan input behind a
+pass-through register), static IR drop 1.49% / 1.37%, and workload power
+169.0 mW. The project's own checks pass on final-14 as well, the clock trees'
+macro lead included, and `signoff/pending` is empty.
 
-The clock trees' last target, a lead of 25 ps at FF from every macro clock
-pin to its earliest driving flop, was met by routing the macros' last clock
-legs on M5 and moving the core trunk's short chains to a second copy of the
-core clock mux (`runs/cts_twelfth.rst`). `runs/closure.rst` follows the
-block from its first routed run to final-12, with the trials that were not
-adopted, and `runs/runs.rst` lists every run. A rebuild from an empty
-build folder on a fresh clone repeated route-9 and eco-16 line for line; it
-carried a trial that repaired hold to 10 ps in the ECO, which ended at
-+5.5 ps, lost 11.9 ps of setup and took core skew to 81.4 ps, and was not
-adopted (`runs/signoff_sixth.rst`). The hold margin inside the block is
-therefore thin for a flat top, as `doc/integration.rst` explains.
+Final-14 is the layout of the frozen RTL, which mends ten defects found by
+directed tests at the ports (`runs/port_defects.rst`). It was built from
+synthesis with the scripts of final-12, the earlier signed-off layout.
+`runs/closure.rst` follows the block from its first routed run to final-12,
+with the trials that were not adopted, and `runs/runs.rst` lists every run.
+The patches `runs/eco-14.patch` (against commit `8a09d63`) and
+`runs/eco-18.patch` (against commit `0a64a61`) hold two ECO trials that were
+not adopted. They stay outside the build and CI, and apply with `git apply`
+to their commits. The hold margin inside the block is thin for a flat top,
+as `doc/integration.rst` explains.
 
 ## RTL freeze
 
 The RTL is frozen at commit `03516e4`, the last change under `rtl/`, which
-completes the mends of `runs/port_defects.rst`. The outline, which every run since place-8 has used, is fixed
-with it:
+completes the mends of `runs/port_defects.rst`. The outline, which every run
+since place-8 has used, is fixed with it:
 
 | Item | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -48,11 +48,12 @@ with it:
 | Core | 221.238 | 138.510 | 30,643.7 |
 
 The core is 1.597:1. The 54% counts the netlist that the floorplan places,
-after the scan swap and tie cells, with the 24 macros: 8,102 um2 of cells and
-8,353 um2 of macros fill 53.7% of the core. The synthesized netlist alone
-(7,359 um2) fills 51.3%. The floorplan check reads the floorplan's database
-for this figure and fails outside 53.5% to 54.5%. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+after the scan swap and tie cells, with the 24 macros: on place-18, 8,264.5
+um2 of cells and 8,353.3 um2 of macros fill 54.23% of the core. The
+synthesized netlist alone (7,500.5 um2) fills 51.74%. The floorplan check
+reads the floorplan's database for this figure and fails outside 53.5% to
+54.5%. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Targets and measured results
 
@@ -61,23 +62,23 @@ measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +29.8 ps (func, SS, core reset register into a far tracker entry flag) | signoff-14 |
-| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +5.1 ps at FF (shift, transmit FIFO read pointer into its synchronizer), +13.7 ps at SS | signoff-14 |
-| Size | about 50,000 cells | 56,986 standard cells and 7,359 um2 at synthesis; 62,587 cells after routing | synth-names, final-12 |
-| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 53.7% starting, 55.8% final | final-12 |
-| SLVT share | at most 35% of cells | 15.5% | final-12 |
-| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 326.9 ps insertion in func and 344.3 ps in shift at SS, skew 78.5 ps with the macro pins (33.9 ps among registers); link 259.1/268.3 ps and 76.9 ps; ring 162.6/184.6 ps and 3.3 ps; every macro clock pin at least 25 ps ahead of its driving flops at FF in both modes, the least by 26.4 ps | final-12 |
-| Hold-buffer area | under 10% of standard-cell area | 2.26% (2,020 buffers) | final-12 |
-| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-14 |
-| Slew | at most 0.32 ns | met at every pin in both modes and corners (76 pins over in signoff-4, before the ECO split one mesh transmit net) | signoff-14 |
-| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (703,901 um), supply on M5 to M9 | route-9, eco-16, signoff-14 |
+| core_clk, link_clk, ring_clk | 1.176, 1.000, 10.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF: worst +20.6 ps (func, SS, the combiner's output valid into a completion queue register) | signoff-17 |
+| Hold | met at SS and FF in both modes | met in both modes at every corner: worst +5.8 ps at FF (func and shift, a scan input of the fan-out's issue address behind a pass-through register), +11.9 ps at SS | signoff-17 |
+| Size | about 50,000 cells | 57,667 standard cells and 7,500.5 um2 at synthesis; 62,900 cells after routing | place-18, final-14 |
+| Outline | rectangle, 1.6:1, 54% starting utilization | die 225.558 x 142.830 um, core 221.238 x 138.510 um (1.597:1), 54.23% starting, 56.23% final | final-14 |
+| SLVT share | at most 35% of cells | 14.95% | final-14 |
+| Clock skew, insertion | 80 ps, 350 ps per domain in both modes | core 330.7 ps insertion in func and 339.8 ps in shift at SS, skew 78.2 ps with the macro pins (38.5 ps among registers); link 255.5/262.4 ps and 70.9 ps; ring 167.4/184.5 ps and 8.0 ps; every macro clock pin at least 25 ps ahead of its driving flops at FF in both modes, the least by 25.2 ps | final-14 |
+| Hold-buffer area | under 10% of standard-cell area | 1.76% (1,565 buffers) | final-14 |
+| Static IR drop | 2.5% per rail | 1.49% on VDD and 1.37% on VSS | signoff-17 |
+| Slew | at most 0.32 ns | met at every pin in both modes and corners, the worst 0.302 ns | signoff-17 |
+| Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (707,625 um), supply on M5 to M9 | route-11, eco-19, signoff-17 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets, also after a pause of SNP credits; with data, 500 at 1 target and 750 at 2, the transmit FIFO's limit | bench workload |
 | Near side rate | one vector snoop every two cycles at 1 target | 500 vector snoops and 484 answers per 1,000 cycles at 1 target, 949 answers at 2 targets | bench merge_pipeline |
 | Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline, and d0 to d2 follow in cycles 6 to 8 (design review V7); at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.8 to 7.6 core cycles without data and 7.7 to 8.3 with data over 12 clock phases | bench workload |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.0% branches | signoff-8 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-8 |
-| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-7 |
-| Scan | 16 chains balanced within one flop | 657 to 658 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (723 bits, 1,382 cycles of 10 ns) | final-12 |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff-17 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-17 |
+| Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-9 |
+| Scan | 16 chains balanced within one flop | 675 to 676 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (741 bits, 1,418 cycles of 10 ns) | final-14 |
 
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
@@ -93,10 +94,10 @@ Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, abou
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 8 minutes (run route-10's rebuild) |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their macro taps and repair, global route with its repair and the hold repair of each sign-off mode (`flow/scripts/grt_hold.tcl`) | about 2, 9 and 11 minutes (route-10's rebuild) |
-| `make route`, `make final` | Detailed route; then the ECO, fill, the final report with extraction, and the GDS | 39 minutes (route-10); then about 70 minutes (eco-16) and 6 for fill, report and GDS |
-| `make signoff` | Every stage to GDS, then `signoff run`, the project's own checks and the hand-off views | about 3 hours: 29 minutes to global route and 39 of detailed route in route-10's rebuild, about 70 of ECO (eco-16), then the sign-off run (about 30 minutes), own checks and views (about 15) |
+| `make route`, `make final` | Detailed route; then the ECO, fill, the final report with extraction, and the GDS | 37 to 39 minutes (route-10, route-11); then 70 to 95 minutes of ECO (eco-16, eco-19) and 6 for fill, report and GDS |
+| `make signoff` | Every stage to GDS, then `signoff run`, the project's own checks and the hand-off views | about 3.5 hours from place-18 to views-9: 34 minutes to global route, 37 of detailed route, 94 of ECO and 6 for the GDS, then the sign-off run (20 minutes) beside the own checks and views (about 16) |
 | `make views` | The hand-off views in `build/views/base`: GDS, LEF, netlist, SPEF, each mode's SDC, a Liberty model of each mode at SS and FF (each written with only its own corner loaded) and the hold-buffer area; then their check (`flow/checks/views.py`). `make views-test` shows the check failing on bad copies | about 12 minutes after the GDS |
-| `make eco` | ECO on the routed design, now part of `make final`: the clock trees tuned by threshold voltage (`flow/scripts/clock_eco.tcl`, `runs/cts_seventh.rst`); then each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`) | about 70 minutes (eco-16), most of it in the detailed routes of the legs, clock and shift sessions; each route that stops on a pin without access adds about 15 |
+| `make eco` | ECO on the routed design, now part of `make final`: the clock trees tuned by threshold voltage (`flow/scripts/clock_eco.tcl`, `runs/cts_seventh.rst`); then each sign-off mode in a session that times it as sign-off does; slew and capacitance repair, a split of each net still over the slew limit, and hold repair where a mode misses it, then the detailed route again (`flow/scripts/eco.tcl`, `runs/route_fifth.rst`) | 70 to 95 minutes (eco-16, eco-19), most of it in the detailed routes of the legs, clock and shift sessions; each route that stops on a pin without access adds about 15 |
 | `make clock-tree`, `make hold-buffers`, `make vt-mix`, `make utilization`, `make reset-x`, `make scan-shift` | The project's own checks, each on the final database unless told otherwise (`CTS_ODB=`, `OWN_ODB=`, `SCAN_ODB=`) | minutes each |
 | `make grt-report`, `make placement-report`, `make layout-image`, `make gds-image`, `make worst-paths`, `make macro-leads` | Slack per mode and corner at global route with the congestion picture, slack after placement, the placed and final layout pictures, the worst paths of the last sign-off run (`runs/worst_paths.rst`, `SIGNOFF_RUN=`), and each macro clock pin's arrivals, lead and clock chain (`runs/cts_fifth.rst`) | minutes each |
 
