@@ -92,3 +92,11 @@ ended at +5.5 ps, since each mode's reroute undid the other's repair. It
 cost 11.9 ps of setup and took core clock skew to 81.4 ps, so it was not
 adopted. Its rebuild from an empty build folder repeated route-9 and
 eco-16 line for line up to the change.
+
+The layout after final-12
+=========================
+
+The RTL changed after final-12 to mend ten defects at the ports. Final-14
+is its layout, built from synthesis with final-12's scripts, and passed
+sign-off in signoff-17 with +20.6 ps of setup and +5.8 ps of hold. Its
+worst macro lead is 25.2 ps at FF (``port_defects.rst``).
