@@ -83,14 +83,14 @@ measured yet.
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed: sign-off times the whole layout at once.
 
-Both Murphi models pass (`make model`: 6.2 million and 0.43 million states, about
-3.5 minutes).
+Both Murphi models pass (`make model` on commit e7f76a2: 6.2 million and 0.43
+million states in 84 and 49 seconds).
 
 ## Using the repository
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 10.1 minutes for commit a1ee7c2 on a fresh clone with an empty HOME, beside a flow run of 8 threads; 8.5 minutes on an idle machine (35675c5), up to 39 beside a detailed route, against an aim of 20 minutes |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 10.2 minutes for commit e7f76a2 on a fresh clone with an empty HOME, beside `make model`; 10.1 beside a flow run of 8 threads (a1ee7c2), up to 39 beside a detailed route, against an aim of 20 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 8 minutes (run route-10's rebuild) |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their macro taps and repair, global route with its repair and the hold repair of each sign-off mode (`flow/scripts/grt_hold.tcl`) | about 2, 9 and 11 minutes (route-10's rebuild) |
