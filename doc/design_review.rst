@@ -292,8 +292,10 @@ RTL.
        which needs the partner's receive FIFO to drain, which is blocked the
        same way.
      - high
-     - Any free entry is written at once (a pipelined find-first over the
-       free set), and waiting vector snoops are served round-robin.
+     - Any free entry is taken at once (a pipelined find-first over the
+       free set). Waiting vector snoops are served oldest first from a queue
+       of macro rows kept apart from the entries, which never waits for an
+       entry to be freed.
      - ``+test=both_directions`` loads the path. A unit simulation of the
        fan-out that frees scattered entries failed on the earlier RTL and
        passed on the fix; it is not kept in the repository.

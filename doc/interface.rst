@@ -559,9 +559,9 @@ resource. Where the order is free, the bench must accept every order listed.
      - The arrival goes straight to the fan-out if the fan-out is free, else
        it waits one cycle
    * - Several vector snoops waiting for the fan-out
-     - Taken in round-robin order of their far tracker entries. The order of
-       their SNPs against their arrival order is free, and no waiting vector
-       snoop is passed by more than 512 that arrived after it
+     - Taken oldest first, though an arrival that goes straight to the
+       fan-out in a far tracker read cycle passes them. No waiting vector
+       snoop is passed by more than 256 that arrived after it
    * - Vector snoop and combined response for the transmit FIFO
      - Round robin at message boundaries; the four flits of a combined
        response with data are consecutive; the first message after the

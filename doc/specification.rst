@@ -114,11 +114,12 @@ cleared when the last response for the entry has been handed to the mesh port.
 Far tracker row
 ---------------
 
-A far tracker row holds one vector snoop as received: address, NS, opcode,
-near tag, epoch, mask and the RetToSrc target. The bit positions are the
-fan-out's own. The valid bit of each entry is a flop. It is set when the vector
-snoop is written and cleared when its combiner entry completes, or at a link
-reset.
+A far tracker row holds one waiting vector snoop as received (address, NS,
+opcode, near tag, epoch, mask and the RetToSrc target) and, in its top eight
+bits, the index of the entry that the vector snoop holds. The bit positions
+are the fan-out's own. The valid bit of each entry is a flop. It is set when
+the vector snoop takes the entry and cleared when its combiner entry
+completes, or at a link reset.
 
 Accumulator row
 ---------------
@@ -325,8 +326,8 @@ a core reset they follow the reactivation of that direction.
 Fan-out and far tracker
 =======================
 
-The fan-out writes every vector snoop that arrives into a free far tracker
-entry, whichever it is. The far tracker keeps the next free entry ready from a
+The fan-out gives every vector snoop that arrives a free far tracker entry,
+whichever it is. The far tracker keeps the next free entry ready from a
 search over its 256 valid bits. An arrival waits while every entry is in use,
 for one cycle while the far tracker reads a waiting entry (unless it goes
 straight to the fan-out, as below), and for one cycle after
@@ -336,12 +337,14 @@ always free, and a vector snoop that waits for a combiner entry never blocks a
 combined response behind it in the receive FIFO. A vector snoop with an empty
 mask is a protocol error and is dropped.
 
-Each entry also has a waiting bit, which is set when its vector snoop is
-written and not taken by the fan-out in the same cycle. The fan-out takes
-waiting vector snoops in round-robin order of their entries, starting after
-the entry taken last. Each read can come with one arrival that goes straight
-to the fan-out, so no waiting vector snoop is passed by more than 512 that
-arrived after it. It takes one when a combiner entry is free and the
+A vector snoop that the fan-out does not take in the cycle it arrives waits
+in a queue in arrival order, which the far tracker's macros hold apart from
+the entries: each row carries its vector snoop and its entry's index. The
+fan-out takes waiting vector snoops oldest first. Only older vector snoops
+are read ahead of a waiting one, at most 255, and each read can come with
+one arrival that goes straight to the fan-out, so no waiting vector snoop is
+passed by more than 256 that arrived after it. It takes one when a combiner
+entry is free and the
 accumulator clear after power-on has finished. It writes
 accumulator macro 0 of the lowest free entry, marks the entry in use, and then
 issues one SNP per set mask bit in ascending target order, one per cycle, while
@@ -536,19 +539,21 @@ snoop every two cycles.
 Far tracker schedule
 --------------------
 
-The far tracker is written when a vector snoop arrives and read for the next
-waiting vector snoop in round-robin order. A read has priority, and an arrival
-is written in any other cycle. A read is made ahead of time, only while no
-earlier read data waits for the fan-out, and its data stays on the macro
-outputs until the fan-out takes it. The next read candidate is ready two cycles
-after a read, so reads take at most every other cycle and at most one per
-vector snoop that the fan-out takes. When nothing waits and a combiner entry is
-free, every vector snoop goes straight to the fan-out and the macro sees only
-writes, one per cycle. A backlog of vector snoops with two or more targets
-leaves at one SNP per cycle. With a backlog of single-target vector snoops,
-an arrival goes straight to the fan-out in each read cycle, so the fan-out
-still issues one SNP per cycle and the backlog drains at one entry every two
-cycles. Frees and waiting bits are flops.
+The far tracker's macros are written when a vector snoop arrives, at the
+tail of the waiting queue, and read at its head for the oldest waiting vector
+snoop. A read has priority, and an arrival is written in any other cycle. An
+arrival that the fan-out takes in its write cycle is written too, but the
+queue does not grow. A read is made ahead of time, only while no earlier read
+data waits for the fan-out, and its data stays on the macro outputs until the
+fan-out takes it, so reads take at most every other cycle and at most one per
+vector snoop that the fan-out takes. When nothing waits and a combiner entry
+is free, every vector snoop goes straight to the fan-out and the macro sees
+only writes, one per cycle. A backlog of vector snoops with two or more
+targets leaves at one SNP per cycle. With a backlog of single-target vector
+snoops, an arrival goes straight to the fan-out in each read cycle, so the
+fan-out still issues one SNP per cycle and the backlog drains at one entry
+every two cycles. The entries' valid bits, the queue's pointers and its count
+are flops.
 
 Data buffer schedule
 --------------------
@@ -1064,7 +1069,9 @@ Run                           Covers
                               and 2 targets
 ``+test=combiner_data``       clean data then PassDirty data, split and interleaved beats
                               (A0 A1 B1 B0), partial data with byte enables, poison on a half
-``+test=both_directions``     two-target data traffic both ways, both progress within a bound
+``+test=both_directions``     two-target data traffic both ways, both progress within a bound;
+                              backlogs of single-target vector snoops in the far tracker,
+                              none passed by more than 256 that arrived after it
 ``+test=core_reset``          core reset alone in mid-traffic, credits after reactivation,
                               error responses, pass-through latency, first-cycle access,
                               events merged at the reset edge, a reset between the two
@@ -1085,7 +1092,8 @@ Run                           Covers
                               first-cycle access, ring forwarding under ``por_n``
 ``+test=registers``           ring reads and writes, configuration transfer, CRC status,
                               reads of a counter that moves every cycle
-``+test=random +seed=1``      mixed random traffic both ways against the reference model
+``+test=random +seed=1``      mixed random traffic both ways against the reference model, no
+                              vector snoop passed by more than 256 that arrived after it
 ============================  ================================================================
 
 The workload run prints ``FIGURE combiner_rsp_per_kcycle N`` (responses merged

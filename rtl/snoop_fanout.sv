@@ -42,9 +42,10 @@ module snoop_fanout
   localparam int GROUPS     = 16;
   localparam int GROUP_SIZE = COMBINER_ENTRIES / GROUPS;
 
-  // far tracker entry
+  // far tracker row; the far tracker writes the entry's own index into far_index
   typedef struct packed {
-    logic [21:0]               spare;
+    logic [FAR_INDEX_BITS-1:0] far_index;
+    logic [13:0]               spare;
     logic [6:0]                expected;
     logic                      epoch;
     logic [TARGET_BITS-1:0]    rts_target;
@@ -135,6 +136,7 @@ module snoop_fanout
 
   always_ff @(posedge core_clk) begin
     if (vsnp_in_valid && vsnp_in_ready) begin
+      arrival.far_index  <= '0;
       arrival.spare      <= '0;
       arrival.expected   <= {target_count, 1'b0};
       arrival.epoch      <= vsnp_in.epoch;

@@ -541,6 +541,9 @@ module gorlitz_sab_tb;
           far_entry f;
           cache_snoops++;
           f = model.cache_snoop_seen(s);
+          if (f != null) begin
+            order_first_snoop(f);
+          end
           cache_take_snoop(s, f);
 
           // assert core_rst_n in the cycle that shows the first snoop to this address
@@ -1068,6 +1071,55 @@ module gorlitz_sab_tb;
     end
   endfunction
 
+  // Order of the far side's first SNPs against the arrival order of their vector snoops
+  // (interface, "Requests that meet", several vector snoops waiting for the fan-out). The
+  // link keeps the partner's order, so a vector snoop arrives in the order it is sent.
+  // Each vector snoop sent while order_tracking is set waits in order_queue until its
+  // first SNP, and its count rises each time one sent after it has its first SNP earlier.
+  far_entry order_queue [$];
+  int       order_passes [$];
+  bit       order_tracking /*verilator public_flat_rw*/;
+  int       order_worst /*verilator public_flat_rw*/;
+  longint   order_firsts /*verilator public_flat_rw*/;
+
+  function automatic void order_sent(far_entry f);
+    if (order_tracking && f.vsnp.mask != '0) begin
+      order_queue.push_back(f);
+      order_passes.push_back(0);
+    end
+  endfunction
+
+  function automatic void order_first_snoop(far_entry f);
+    int position;
+    position = -1;
+    foreach (order_queue[i]) begin
+      if (order_queue[i] == f) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      return;
+    end
+    for (int i = 0; i < position; i++) begin
+      order_passes[i]++;
+    end
+    if (order_passes[position] > order_worst) begin
+      order_worst = order_passes[position];
+    end
+    order_firsts++;
+    order_queue.delete(position);
+    order_passes.delete(position);
+  endfunction
+
+  function automatic void order_start();
+    order_queue.delete();
+    order_passes.delete();
+    order_tracking = 1;
+    order_worst = 0;
+    order_firsts = 0;
+  endfunction
+
   bit   trace /*verilator public_flat_rw*/;
   bit   trace_rise_seen /*verilator public_flat_rw*/;
   int   dut_low_cycles /*verilator public_flat_rw*/;
@@ -1224,7 +1276,7 @@ module gorlitz_sab_tb;
               if (snoop_reset_armed && partner_current.vsnp.addr == snoop_reset_addr) begin
                 snoop_reset_sent_ns = $realtime;
               end
-              void'(model.partner_vsnp_sent(partner_current.vsnp));
+              order_sent(model.partner_vsnp_sent(partner_current.vsnp));
               partner_vsnps_sent++;
             end else if (partner_current.repeated) begin
               model.expected_protocol_errors++;
@@ -2660,6 +2712,7 @@ module gorlitz_sab_tb;
       cache_partial_percent = 0;
       cache_delay_min = 0;
       cache_delay_max = 4;
+      order_start();
       traffic(800);
       for (window = 0; window < 12; window++) begin
         vsnps_before = dut_vsnps;
@@ -2675,8 +2728,103 @@ module gorlitz_sab_tb;
                max_run[LINK_VSNP], max_run[LINK_CRESP]);
       stop_traffic();
       drain("both_directions", 12000);
+      order_check("both_directions");
       check_credit_balance("both_directions");
       check_counters("both_directions", 1);
+      waiting_order();
+    endtask
+
+    // Once traffic has drained, every tracked vector snoop has had its first SNP, and none
+    // was passed by more than 256 that arrived after it.
+    task order_check(string where);
+      $display("bench: %s: %0d vector snoops tracked to their first SNP, passed by at most %0d that arrived later",
+               where, order_firsts, order_worst);
+      bench_check(order_queue.size() == 0,
+                  $sformatf("%s: %0d vector snoops never had a first SNP", where, order_queue.size()));
+      bench_check(order_worst <= 256,
+                  $sformatf("%s: a waiting vector snoop was passed by %0d that arrived after it, expected at most 256",
+                            where, order_worst));
+      order_tracking = 0;
+    endtask
+
+    // Backlogs of single-target vector snoops in the far tracker, with the mesh granting 15
+    // credits on every TX channel and the partner keeping up to 256 vector snoops in flight.
+    // First the caches hold every response for 1,500 to 4,000 cycles, which fills the
+    // combiner and leaves about 128 vector snoops waiting, and then answer each later SNP in
+    // the next cycle. Second, with every response held and no SNP credit, the held
+    // responses complete one at a time from the last SNP issued to the first, so that each
+    // arrival takes the far tracker entry just freed, below the one before it. The backlog
+    // then drains with answers in the next cycle while the partner keeps sending.
+    task waiting_order();
+      int held;
+      int waited;
+      configure(8'h08, 3'b111);
+      for (int c = 0; c < 3; c++) begin
+        tx_credit_limit[c] = MESH_CREDIT_MAX;
+        tx_grant_enable[c] = 1;
+      end
+      partner_grant_limit = FIFO_DEPTH;
+      home_percent = 0;
+      cache_auto = 1;
+      cache_shuffle = 0;
+      cache_dataless = 1;
+      cache_one_data = 0;
+      cache_delay_min = 1500;
+      cache_delay_max = 4000;
+      partner_targets_min = 1;
+      partner_targets_max = 1;
+      partner_rts_percent = 0;
+      partner_vsnp_limit = NEAR_ENTRIES;
+      partner_vsnp_percent = 100;
+      order_start();
+      core_cycles(2000);
+      $display("bench: waiting_order: %0d vector snoops in flight, %0d combiner entries busy with held answers",
+               partner_in_flight, model.busy.size());
+      cache_delay_min = 1;
+      cache_delay_max = 1;
+      core_cycles(4500);
+      $display("bench: waiting_order: held answers, then answers in the next cycle: passed by at most %0d", order_worst);
+      stop_traffic();
+      drain("waiting_order", 12000);
+
+      tx_credit_limit[SNP] = 1;
+      cache_delay_min = 1000000;
+      cache_delay_max = 1000000;
+      partner_vsnp_percent = 100;
+      waited = 0;
+      while ((partner_in_flight < NEAR_ENTRIES || model.busy.size() < COMBINER_ENTRIES) && waited < 4000) begin
+        core_cycles(10);
+        waited += 10;
+      end
+      core_cycles(200);
+      bench_check(partner_in_flight == NEAR_ENTRIES && model.busy.size() == COMBINER_ENTRIES,
+                  $sformatf("waiting_order: %0d vector snoops in flight and %0d combiner entries busy, expected %0d and %0d",
+                            partner_in_flight, model.busy.size(), NEAR_ENTRIES, COMBINER_ENTRIES));
+      tx_grant_enable[SNP] = 0;
+      held = rsp_queue.size();
+      for (int k = held - 1; k >= 0; k--) begin
+        rsp_ready[k] = core_cycle;
+        core_cycles(40);
+      end
+      $display("bench: waiting_order: %0d held answers released from the last to the first, %0d vector snoops before their first SNP",
+               held, order_queue.size());
+      tx_credit_limit[SNP] = MESH_CREDIT_MAX;
+      tx_grant_enable[SNP] = 1;
+      cache_delay_min = 1;
+      cache_delay_max = 1;
+      foreach (rsp_ready[i]) begin
+        if (rsp_ready[i] > core_cycle + 1) begin
+          rsp_ready[i] = core_cycle + 1;
+        end
+      end
+      core_cycles(3000);
+      stop_traffic();
+      drain("waiting_order", 12000);
+      order_check("waiting_order");
+      cache_dataless = 0;
+      cache_shuffle = 1;
+      check_credit_balance("waiting_order");
+      check_counters("waiting_order", 1);
     endtask
 
     task start_mixed_traffic();
@@ -4079,6 +4227,7 @@ module gorlitz_sab_tb;
       answer_data_percent = 40;
       answer_partial_percent = 8;
       answer_poison_percent = 8;
+      order_start();
       // a data response needs two DAT credits, so the mesh grants at least two
       for (int step = 0; step < 150; step++) begin
         for (int c = 0; c < 3; c++) begin
@@ -4095,6 +4244,7 @@ module gorlitz_sab_tb;
       partner_grant_enable = 1;
       stop_traffic();
       drain("random", 12000);
+      order_check("random");
       check_credit_balance("random");
       check_counters("random", 1);
     endtask
