@@ -1071,7 +1071,8 @@ Run                           Covers
                               (A0 A1 B1 B0), partial data with byte enables, poison on a half
 ``+test=both_directions``     two-target data traffic both ways, both progress within a bound;
                               backlogs of single-target vector snoops in the far tracker,
-                              none passed by more than 256 that arrived after it
+                              none passed by more than 256 that arrived after it; a partner
+                              over its limit of 256 vector snoops in flight
 ``+test=core_reset``          core reset alone in mid-traffic, credits after reactivation,
                               error responses, pass-through latency, first-cycle access,
                               events merged at the reset edge, a reset between the two

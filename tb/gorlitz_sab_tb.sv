@@ -2732,6 +2732,71 @@ module gorlitz_sab_tb;
       check_credit_balance("both_directions");
       check_counters("both_directions", 1);
       waiting_order();
+      partner_over_limit();
+    endtask
+
+    // A partner over its limit of 256 vector snoops in flight. After traffic with answers
+    // 1 to 60 cycles late has scattered the free far tracker entries, the mesh grants no
+    // more SNP credits, so once the DUT has spent the credits it holds, 256 vector snoops
+    // fill the far tracker and wait. Then 32 more, on near tags already in flight but of the
+    // other epoch, must wait until entries are freed ("An arrival waits while every entry
+    // is in use", specification, "Fan-out and far tracker"). None of the 288 may be lost or
+    // issued twice.
+    task partner_over_limit();
+      int waited;
+      configure(8'h08, 3'b111);
+      home_percent = 0;
+      cache_auto = 1;
+      cache_shuffle = 1;
+      cache_dataless = 1;
+      cache_delay_min = 1;
+      cache_delay_max = 60;
+      partner_targets_min = 1;
+      partner_targets_max = 1;
+      partner_rts_percent = 0;
+      partner_vsnp_limit = NEAR_ENTRIES;
+      partner_vsnp_percent = 100;
+      order_start();
+      core_cycles(1500);
+      cache_delay_max = 1;
+      tx_credit_limit[SNP] = 1;
+      tx_grant_enable[SNP] = 0;
+      waited = 0;
+      while ((partner_in_flight < NEAR_ENTRIES || model.busy.size() > 1) && waited < 4000) begin
+        core_cycles(10);
+        waited += 10;
+      end
+      core_cycles(300);
+      partner_vsnp_percent = 0;
+      for (int i = 0; i < 32; i++) begin
+        vsnp_flit_t v;
+        v = '0;
+        v.kind = LINK_VSNP;
+        v.epoch = ~partner_epoch;
+        v.near_tag = NEAR_TAG_BITS'(i);
+        v.opcode = 5'(1 + random.below(8));
+        partner_next_addr = partner_next_addr + 1 + random.below(4);
+        v.addr = partner_next_addr;
+        v.mask = TARGETS'(1) << random.below(TARGETS);
+        partner_in_flight++;
+        partner_vsnp_queue.push_back(make_vsnp_message(v));
+      end
+      core_cycles(300);
+      $display("bench: partner_over_limit: %0d vector snoops in flight, %0d before their first SNP, %0d combiner entries busy",
+               partner_in_flight, order_queue.size(), model.busy.size());
+      tx_credit_limit[SNP] = MESH_CREDIT_MAX;
+      tx_grant_enable[SNP] = 1;
+      drain("partner_over_limit", 12000);
+      order_check("partner_over_limit");
+      // the extra answers gave their near tags back a second time
+      partner_free_tags.delete();
+      for (int t = 0; t < NEAR_ENTRIES; t++) begin
+        partner_free_tags.push_back(t);
+      end
+      cache_dataless = 0;
+      cache_shuffle = 1;
+      check_credit_balance("partner_over_limit");
+      check_counters("partner_over_limit", 1);
     endtask
 
     // Once traffic has drained, every tracked vector snoop has had its first SNP, and none
