@@ -530,11 +530,15 @@ Near tracker schedule
 Cycles alternate between a write slot and a read slot, from a toggle reset by
 the core reset. An allocation (merge window close) writes only in a write slot.
 A lookup (expander) or an error-sweep read takes only a read slot. Allocation
-and lookup therefore each run at up to one every two cycles. At two or more
-targets per vector snoop this covers the rate that the ports can offer,
-because one vector snoop of *T* targets needs *T* SNP flits and its expansion
-takes *T* cycles. At one target per snoop the near side runs at one vector
-snoop every two cycles.
+and lookup therefore each run at up to one every two cycles. For combined
+responses without data, at two or more targets per vector snoop this covers
+the rate that the ports can offer, because one vector snoop of *T* targets
+needs *T* SNP flits and its expansion takes *T* cycles, and at one target per
+snoop the near side runs at one vector snoop every two cycles. A combined
+response with data is four flits and its expansion takes *T* + 1 cycles, and
+the next entry's data flits wait until the line of the entry in issue has
+left: with data in every combined response the near side answers about one
+vector snoop every 6 cycles at one target and one every 6.4 at two.
 
 Far tracker schedule
 --------------------
@@ -1066,7 +1070,7 @@ Run                           Covers
                               power
 ``+test=merge_pipeline``      back-to-back snoops of one transaction, hit on a closing entry,
                               full window with eviction, timer close, near side rate at 1
-                              and 2 targets
+                              and 2 targets without and with data
 ``+test=combiner_data``       clean data then PassDirty data, split and interleaved beats
                               (A0 A1 B1 B0), partial data with byte enables, poison on a half
 ``+test=both_directions``     two-target data traffic both ways, both progress within a bound;

@@ -2386,14 +2386,18 @@ module gorlitz_sab_tb;
       drain("merge random", 12000);
       check_credit_balance("merge_pipeline");
       check_counters("merge_pipeline", 1);
-      near_side_rate(1, 1200, 450);
-      near_side_rate(2, 800, 900);
+      near_side_rate(1, 1200, 450, 0);
+      near_side_rate(2, 800, 900, 0);
+      near_side_rate(1, 1000, 160, 1);
+      near_side_rate(2, 1600, 300, 1);
       check_counters("near side rate", 1);
     endtask
 
-    // Answers at the mesh pins per 1,000 cycles with every transaction queued at once. The
-    // window starts 300 cycles in, after the near tracker has filled.
-    task near_side_rate(int targets, int transactions, int bound);
+    // Answers at the mesh pins per 1,000 cycles with every transaction queued at once and no
+    // partial data, a data response counted once for its two beats. Without data the window
+    // starts 300 cycles in, after the near tracker has filled. With data in every combined
+    // response it starts 1,500 cycles in.
+    task near_side_rate(int targets, int transactions, int bound, bit with_data);
       logic [LINE_ADDR_BITS-1:0] addr;
       logic [TXN_ID_BITS-1:0] txn;
       longint answers_before;
@@ -2403,22 +2407,24 @@ module gorlitz_sab_tb;
       for (int c = 0; c < 3; c++) begin
         tx_credit_limit[c] = MESH_CREDIT_MAX;
       end
-      answer_data_percent = 0;
+      answer_data_percent = with_data ? 100 : 0;
+      answer_partial_percent = 0;
       answer_delay_min = 1;
       answer_delay_max = 3;
       home_rts_percent = 0;
       for (int i = 0; i < transactions; i++) begin
         home_transaction(random_mask(targets), -1, 0, i, addr, txn);
       end
-      core_cycles(300);
-      answers_before = home_rsp_seen + home_dat_seen;
+      core_cycles(with_data ? 1500 : 300);
+      answers_before = home_rsp_seen + home_dat_seen / 2;
       vsnps_before = dut_vsnps;
       core_cycles(1000);
-      answered = int'(home_rsp_seen + home_dat_seen - answers_before);
-      $display("bench: near side at %0d targets: %0d answers and %0d vector snoops in 1000 cycles",
-               targets, answered, dut_vsnps - vsnps_before);
+      answered = int'(home_rsp_seen + home_dat_seen / 2 - answers_before);
+      $display("bench: near side at %0d targets, data in %0d%% of answers: %0d answers and %0d vector snoops in 1000 cycles",
+               targets, answer_data_percent, answered, dut_vsnps - vsnps_before);
       bench_check(answered >= bound,
-                  $sformatf("near side at %0d targets: %0d answers in 1000 cycles, expected at least %0d", targets, answered, bound));
+                  $sformatf("near side at %0d targets, data in %0d%% of answers: %0d answers in 1000 cycles, expected at least %0d",
+                            targets, answer_data_percent, answered, bound));
       drain("near side rate", 12000);
       for (int c = 0; c < 3; c++) begin
         tx_credit_limit[c] = 8;

@@ -73,7 +73,7 @@ measured yet.
 | Slew | at most 0.32 ns | met at every pin in both modes and corners, the worst 0.302 ns | signoff-17 |
 | Layers | signal M1 to M7, power M8 and M9 | routed on M2 to M7 with no router marker (707,625 um), supply on M5 to M9 | route-11, eco-19, signoff-17 |
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets, also after a pause of SNP credits; with data, 500 at 1 target and 750 at 2, the transmit FIFO's limit | bench workload |
-| Near side rate | one vector snoop every two cycles at 1 target | 500 vector snoops and 484 answers per 1,000 cycles at 1 target, 949 answers at 2 targets | bench merge_pipeline |
+| Near side rate | for combined responses without data, one vector snoop every two cycles at 1 target; with data in every one, about one every 6 cycles at 1 target and 6.4 at 2 | without data, 500 answers per 1,000 cycles at 1 target and 1,000 at 2; with data, 167 at 1 target and 313 (156 vector snoops) at 2 | bench merge_pipeline |
 | Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline, and d0 to d2 follow in cycles 6 to 8 (design review V7); at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.8 to 7.6 core cycles without data and 7.7 to 8.3 with data over 12 clock phases | bench workload |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff-17 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-17 |
