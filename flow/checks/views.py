@@ -24,7 +24,7 @@ import sys
 from pathlib import Path
 
 DESIGN = "gorlitz_sab"
-DIE = (225.558, 142.830)
+DIE = (223.560, 141.480)
 MODES = {"func": {"core_clk", "link_clk", "ring_clk"}, "shift": {"scan_clk"}}
 CORNERS = ("slow", "fast")
 RATIO = 1.5

@@ -3,7 +3,7 @@
 # The 576-bit bus enters on the west edge and leaves on the east edge. The
 # first register stage is placed within 12 um of the west edge and the second
 # within 12 um of the east edge, in bit order and spread evenly over the rows
-# between the macro rows (y = 46 to 94 um in the core), so each port path is
+# between the macro rows (y = 46 to 93 um in the core), so each port path is
 # short and the long hop between the stages has a whole cycle. Five registers
 # a row in the 32 um band alone overflowed global routing there. The
 # registers are found from the ports, through at most two buffers or
@@ -19,12 +19,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Align the zones to whole rows and sites.
+# Align the zones to whole rows and sites. The zones end below the rows that
+# the halo of the north macro row cuts short (from y = 92.9 um in the core).
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
 set zone_bottom [expr {[$core yMin] + int(ceil(46.0 * $dbu / $row_height)) * $row_height}]
-set zone_top [expr {[$core yMin] + int(floor(94.0 * $dbu / $row_height)) * $row_height}]
+set zone_top [expr {[$core yMin] + int(floor(93.0 * $dbu / $row_height)) * $row_height}]
 set band_bottom [expr {[$core yMin] + int(ceil(52.0 * $dbu / $row_height)) * $row_height}]
 set band_top [expr {[$core yMin] + int(floor(84.0 * $dbu / $row_height)) * $row_height}]
 set zone_width [expr {int(round(12.0 * $dbu / $site_width)) * $site_width}]

@@ -38,22 +38,21 @@ as `doc/integration.rst` explains.
 
 ## RTL freeze
 
-The RTL is frozen at commit `03516e4`, the last change under `rtl/`, which
-completes the mends of `runs/port_defects.rst`. The outline, which every run
-since place-8 has used, is fixed with it:
+The RTL is frozen at commit `1359249`, the last change under `rtl/`, which
+serves waiting vector snoops oldest first (`runs/waiting_order.rst`). The
+outline is fixed with it:
 
 | Item | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
-| Die | 225.558 | 142.830 | 32,216.5 |
-| Core | 221.238 | 138.510 | 30,643.7 |
+| Die | 223.560 | 141.480 | 31,629.3 |
+| Core | 219.240 | 137.160 | 30,071.0 |
 
-The core is 1.597:1. The 54% counts the netlist that the floorplan places,
-after the scan swap and tie cells, with the 24 macros: on place-18, 8,264.5
-um2 of cells and 8,353.3 um2 of macros fill 54.23% of the core. The
-synthesized netlist alone (7,500.5 um2) fills 51.74%. The floorplan check
-reads the floorplan's database for this figure and fails outside 53.5% to
-54.5%. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The core is 1.598:1, 4,060 sites by 508 rows. The 54% counts the netlist
+that the floorplan places, after the scan swap and tie cells, with the 24
+macros: on place-19, 7,892 um2 of cells and 8,353.3 um2 of macros fill
+54.02% of the core. The floorplan check reads the floorplan's database for
+this figure and fails outside 53.5% to 54.5%. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and measured results
 
