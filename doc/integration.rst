@@ -2,15 +2,15 @@
 Gorlitz-SAB integration
 =======================
 
-Gorlitz-SAB is a hardened block of 225.558 x 142.830 um in ASAP7, one per
+Gorlitz-SAB is a hardened block of 223.560 x 141.480 um in ASAP7, one per
 die-to-die link. It faces the mesh on its north edge, the die-to-die adapter on
 its south edge, the neighbouring I/O bridge on its west and east edges (the
 576-bit pass-through bus), and takes the register ring and scan on its west
 edge. The ports are in ``interface.rst`` and the design in
 ``specification.rst``.
 
-The figures below come from the routed run final-14 and its sign-off run
-signoff-17 (``runs/port_defects.rst``), unless they name another run.
+The figures below come from the routed run final-15 and its sign-off run
+signoff-18 (``runs/waiting_order.rst``), unless they name another run.
 
 Pins
 ====
@@ -42,26 +42,26 @@ is 1. In the core domain the clock tree step adds a copy of that mux
 (``clock_early.u_core_mux.u_cell``) with the same inputs, which clocks the
 eight SRAM macros whose clock chains most need an early start, and the ECO a
 second copy (``clock_early_2.u_core_mux.u_cell``) for the core trunk's short
-chains, eight on final-14.
+chains.
 
 ==========  ========  =================  ============  ================================
 Clock       Period    Insertion target   Skew target   Register latency at SS / FF (ps)
 ==========  ========  =================  ============  ================================
-core_clk    1.176 ns  350 ps or less     80 ps         292 to 331 / 184 to 216
-link_clk    1.000 ns  350 ps or less     80 ps         248 to 256 / 146 to 153
-ring_clk    10 ns     350 ps or less     80 ps         159 to 167 / 96 to 103
-scan_clk    10 ns     350 ps or less     80 ps         core 301 to 340 / 189 to 221;
-                                                       link 255 to 262 / 153 to 160;
-                                                       ring 177 to 185 / 108 to 115
+core_clk    1.176 ns  350 ps or less     80 ps         292 to 325 / 185 to 209
+link_clk    1.000 ns  350 ps or less     80 ps         248 to 262 / 146 to 157
+ring_clk    10 ns     350 ps or less     80 ps         160 to 165 / 97 to 101
+scan_clk    10 ns     350 ps or less     80 ps         core 310 to 343 / 196 to 220;
+                                                       link 265 to 279 / 160 to 171;
+                                                       ring 189 to 194 / 117 to 121
 ==========  ========  =================  ============  ================================
 
-The latencies are those of run final-14 (``make clock-tree`` on the routed
+The latencies are those of run final-15 (``make clock-tree`` on the routed
 database with extracted parasitics), from the clock input to the clock pins
 of the block's registers. The SRAM macro clock pins come earlier by design:
-253 to 275 ps at SS in the core domain and 185 to 204 ps in the link domain,
+248 to 262 ps at SS in the core domain and 186 to 206 ps in the link domain,
 each at least 25 ps ahead of the flops that drive its inputs at FF (the
-least by 25.2 ps). Skew with the macro pins is 78.2 ps in the core domain and
-70.9 ps in the link domain, within the 80 ps target. The Liberty views carry
+least by 26.3 ps). Skew with the macro pins is 77.5 ps in the core domain and
+76.2 ps in the link domain, within the 80 ps target. The Liberty views carry
 the block's latency at each corner. Balance the
 top's tree against the view of the same corner, because each view is written
 in a session with only its own corner loaded.
@@ -179,14 +179,13 @@ input ports' driving cell, since the model would otherwise count the clock
 port's driver into every arc: give the ports their drivers in the top's
 SDC. Their hold margin at the pass-through inputs in shift mode counts on
 those drivers: with an ideal input edge the views' own session reads shift
-hold at FF of -4.6 ps on final-14 (views-9; -3.2 ps at ``pass_in_data[167]``
-on final-12), met under the specification's ``BUFx4_ASAP7_75t_L`` through
+hold at FF of -0.7 ps on final-15 (views-10), met under the specification's ``BUFx4_ASAP7_75t_L`` through
 10 fF (``runs/cts_eleventh.rst``, ``runs/cts_twelfth.rst``). The models carry the clock tree latency as OpenSTA measures it
 (``min_clock_tree_path``, ``max_clock_tree_path``); the register latencies
 in the table above are the project's own clock tree check.
 
-Hold inside the block is thin. Sign-off run signoff-17 measured +5.8 ps at
-FF in both modes (a scan input behind a pass-through register). On final-12
+Hold inside the block is thin. Sign-off run signoff-18 measured +5.1 ps at
+FF in both modes (between two completion queue registers of the combiner). On final-12
 a timing session with sign-off's FF parasitics counted 180 shift endpoints
 under 10 ps, most of them scan inputs. Flat timing
 of a top can read hold inside a block 4 to 6 ps worse than the block alone
@@ -195,15 +194,15 @@ top's sign-off rather than from the Liberty models alone. An ECO that
 repaired hold to 10 ps did not keep that margin through its reroutes and
 cost setup, and was not adopted (``runs/signoff_sixth.rst``).
 
-The hold-buffer area of final-14 is 155.9 um2 in 1,565 buffers, 1.76% of the
-8,878.1 um2 of standard cells, against the limit of 10%.
+The hold-buffer area of final-15 is 182.0 um2 in 1,826 buffers, 2.13% of the
+8,545.6 um2 of standard cells, against the limit of 10%.
 
 IR drop
 =======
 
 The block takes its own static drop from the specification's 2.5% per rail,
 measured from its M9 supply pins with 2 mW per active macro. Sign-off run
-signoff-17 measured 1.49% on VDD and 1.37% on VSS. Static drops of
+signoff-18 measured 1.50% on VDD and 1.38% on VSS. Static drops of
 the levels of a hierarchy add: the drop that the top's grid puts between the
 bumps and the block's M9 pins comes on top of the block's own. If your chip
 allows a total drop of *D* per rail, your grid must keep the drop at the

@@ -1349,3 +1349,83 @@ not reached or the figure was not measured.
      - --
      - 8,878
      - ``port_defects.rst``
+   * - place-19
+     - synthesis to detailed placement of commit ``2f4521f`` (RTL of ``1359249``, the new outline; 8 threads)
+     - detailed placement; 54,501 cells and 7,154.5 um2 at synthesis; starting utilization 54.02% (7,892.4 um2 of cells after the scan swap); 16 chains of 653 or 654 flops
+     - +55.8
+     - 0
+     - -4.8
+     - --
+     - --
+     - 7,892
+     - ``waiting_order.rst``
+   * - cts-23
+     - clock trees, macro taps and repair on place-19
+     - clock tree repair: setup +24.0 ps at SS, hold +28.1 ps at SS and +10.0 ps at FF
+     - +24.0
+     - 0
+     - +10.0
+     - --
+     - --
+     - --
+     - ``waiting_order.rst``
+   * - grt-21
+     - global route, its repair and the hold repair of each mode on cts-23
+     - global route with no overflow (801,777 um); hold +10.0 ps at FF in both modes, no hold repair needed
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - ``waiting_order.rst``
+   * - route-12
+     - detailed route of grt-21
+     - no marker (38.5 min, 23.8 GB), 685,985 um
+     - +20.0
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - ``waiting_order.rst``
+   * - eco-20
+     - the ECO of ``make final`` on route-12
+     - no marker (119.0 min, one clock session again for a pin without access): one clock cell added and 54 moved or resized, 31 shift hold buffers and 4,236 nets routed again, no func repair; hold +5.1 ps at FF in both modes
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - 0
+     - --
+     - ``waiting_order.rst``
+   * - final-15
+     - fill, final report and GDS of eco-20
+     - GDS; own checks pass: core skew 77.5 ps at SS with the macro pins, worst macro lead 26.3 ps at FF, hold buffers 2.13% (1,826), SLVT 14.82%, 56.20% final utilization; scan shift simulation passes
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - --
+     - 8,546
+     - ``waiting_order.rst``
+   * - signoff-18
+     - ``signoff run --record`` on final-15
+     - SIGNOFF PASS: 28 passed; IR drop 1.50% / 1.38%, 168.4 mW, 685,994 um
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - drc passed
+     - 8,546
+     - ``waiting_order.rst``
+   * - views-10
+     - ``make views`` on final-15
+     - views written; views check passes; the view sessions without input drivers read shift hold -0.7 ps at FF (an ideal input edge)
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - --
+     - 8,546
+     - ``waiting_order.rst``
