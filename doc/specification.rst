@@ -1057,9 +1057,12 @@ timing needs it, and on at most 35% of cells.
 Verification
 ============
 
-The bench is written from this specification and ``interface.rst``, by someone
-other than the RTL's author, and checks the design against the reference model
-in ``model/ref``. Its runs are:
+The bench is written from this specification and ``interface.rst``, apart from
+the RTL, and checks the design against the reference model in ``model/ref``.
+It takes the register addresses, the ID value and the RespErr codes from the
+interface's tables, not from the RTL package; every other encoding, the flit
+layouts and the DataCheck function it shares with the RTL through
+``gorlitz_pkg``. Its runs are:
 
 ============================  ================================================================
 Run                           Covers
@@ -1072,7 +1075,9 @@ Run                           Covers
                               full window with eviction, timer close, near side rate at 1
                               and 2 targets without and with data
 ``+test=combiner_data``       clean data then PassDirty data, split and interleaved beats
-                              (A0 A1 B1 B0), partial data with byte enables, poison on a half
+                              (A0 A1 B1 B0), partial data with byte enables, poison on a half,
+                              RespErr kept at the highest code on SnpResp and on data, DERR
+                              and NDERR from the caches and the partner in random traffic
 ``+test=both_directions``     two-target data traffic both ways, both progress within a bound;
                               backlogs of single-target vector snoops in the far tracker,
                               none passed by more than 256 that arrived after it; a partner
@@ -1096,9 +1101,11 @@ Run                           Covers
 ``+test=power_on``            accumulator rows cleared before the first allocation,
                               first-cycle access, ring forwarding under ``por_n``
 ``+test=registers``           ring reads and writes, configuration transfer, CRC status,
-                              reads of a counter that moves every cycle
-``+test=random +seed=1``      mixed random traffic both ways against the reference model, no
-                              vector snoop passed by more than 256 that arrived after it
+                              reads of a counter that moves every cycle, every one of the
+                              256 ring addresses read against the register map
+``+test=random +seed=1``      mixed random traffic both ways against the reference model,
+                              with DERR and NDERR answers, no vector snoop passed by more
+                              than 256 that arrived after it
 ============================  ================================================================
 
 The workload run prints ``FIGURE combiner_rsp_per_kcycle N`` (responses merged

@@ -11,6 +11,29 @@ package gorlitz_bench_pkg;
   localparam int PLAN_DATA    = 1;
   localparam int PLAN_PARTIAL = 2;
 
+  // Register addresses, the ID value and the RespErr codes as the interface
+  // document gives them ("Register map" and "CHI mesh port"). The bench takes
+  // them from here and not from the RTL package, so that an address or a code
+  // changed in the RTL shows at the ports.
+  localparam logic [7:0]  SPEC_REG_ID               = 8'h00;
+  localparam logic [7:0]  SPEC_REG_CTRL             = 8'h04;
+  localparam logic [7:0]  SPEC_REG_MERGE_TIMEOUT    = 8'h08;
+  localparam logic [7:0]  SPEC_REG_NODE_IDS         = 8'h0C;
+  localparam logic [7:0]  SPEC_REG_CRC_RING         = 8'h40;
+  localparam logic [7:0]  SPEC_REG_CRC_CORE         = 8'h44;
+  localparam logic [7:0]  SPEC_REG_CRC_LINK         = 8'h48;
+  localparam logic [7:0]  SPEC_REG_RESET_STATUS     = 8'h4C;
+  localparam logic [7:0]  SPEC_REG_PROTOCOL_ERRORS  = 8'h50;
+  localparam logic [7:0]  SPEC_REG_OLD_EPOCH_DROPS  = 8'h54;
+  localparam logic [7:0]  SPEC_REG_LATE_RESPONSES   = 8'h58;
+  localparam logic [7:0]  SPEC_REG_DATACHECK_ERRORS = 8'h5C;
+  localparam logic [7:0]  SPEC_REG_PARITY_ERRORS    = 8'h60;
+  localparam logic [7:0]  SPEC_REG_LINK_RESETS      = 8'h64;
+  localparam logic [31:0] SPEC_ID_VALUE             = 32'h5AB0_0001;
+  localparam logic [1:0]  SPEC_RESP_ERR_OK          = 2'b00;
+  localparam logic [1:0]  SPEC_RESP_ERR_DERR        = 2'b10;
+  localparam logic [1:0]  SPEC_RESP_ERR_NDERR       = 2'b11;
+
   // how the caches of one vector snoop answer
   class cache_plan;
     int         kind [TARGETS];
@@ -21,12 +44,14 @@ package gorlitz_bench_pkg;
     int         poison_target;
     int         poison_half;
     int         delay [TARGETS];
+    logic [1:0] resp_err [TARGETS];
 
     function new();
       for (int t = 0; t < TARGETS; t++) begin
         kind[t] = PLAN_RSP;
         resp[t] = RESP_I;
         delay[t] = 0;
+        resp_err[t] = SPEC_RESP_ERR_OK;
       end
       byte_enables = '1;
       bad_check_target = -1;
@@ -81,6 +106,15 @@ package gorlitz_bench_pkg;
       end
     endfunction
 
+    // let some targets answer with DERR or NDERR, every beat of a target alike
+    function void randomize_errors(bench_random random, logic [TARGETS-1:0] mask, int percent);
+      for (int t = 0; t < TARGETS; t++) begin
+        if (mask[t] && random.chance(percent)) begin
+          resp_err[t] = random.chance(50) ? SPEC_RESP_ERR_DERR : SPEC_RESP_ERR_NDERR;
+        end
+      end
+    endfunction
+
     // flits for one target answering a snoop
     function void responses(snp_flit_t snoop, int target, ref cache_response_t out [$]);
       cache_response_t r;
@@ -92,7 +126,7 @@ package gorlitz_bench_pkg;
         r.rsp.src_id = snoop.tgt_id;
         r.rsp.txn_id = snoop.txn_id;
         r.rsp.opcode = RSP_SNP_RESP;
-        r.rsp.resp_err = RESP_ERR_OK;
+        r.rsp.resp_err = resp_err[target];
         r.rsp.resp = resp[target];
         out.push_back(r);
         return;
@@ -104,7 +138,7 @@ package gorlitz_bench_pkg;
         r.dat.src_id = snoop.tgt_id;
         r.dat.txn_id = snoop.txn_id;
         r.dat.opcode = (kind[target] == PLAN_PARTIAL) ? DAT_SNP_RESP_PTL : DAT_SNP_RESP_DATA;
-        r.dat.resp_err = RESP_ERR_OK;
+        r.dat.resp_err = resp_err[target];
         r.dat.resp = resp[target];
         r.dat.data_id = half_data_id(half);
         r.dat.be = (kind[target] == PLAN_PARTIAL) ? byte_enables[32*half +: 32] : '1;
@@ -123,7 +157,7 @@ package gorlitz_bench_pkg;
 
   // combined response that the partner's caches would give
   function automatic cresp_message_t partner_answer(bench_random random, vsnp_flit_t v, int data_percent,
-                                                    int partial_percent, int poison_percent);
+                                                    int partial_percent, int poison_percent, int err_percent);
     far_entry f;
     cache_plan plan;
     cache_response_t beats [$];
@@ -133,6 +167,9 @@ package gorlitz_bench_pkg;
     f = new(v);
     plan = new();
     plan.randomize_plan(random, v.mask, v.rts_valid, int'(v.rts_target), data_percent, partial_percent, 0);
+    if (err_percent > 0) begin
+      plan.randomize_errors(random, v.mask, err_percent);
+    end
     for (int t = 0; t < TARGETS; t++) begin
       if (v.mask[t]) begin
         if (random.chance(poison_percent) && plan.kind[t] != PLAN_RSP) begin

@@ -454,6 +454,7 @@ module gorlitz_sab_tb;
   int         cache_data_percent /*verilator public_flat_rw*/;
   int         cache_partial_percent /*verilator public_flat_rw*/;
   bit         cache_dataless /*verilator public_flat_rw*/;
+  int         cache_err_percent /*verilator public_flat_rw*/;
   cache_plan  plans [int];
   snp_flit_t  snoops_seen [$];
   bit         cache_one_data /*verilator public_flat_rw*/;
@@ -462,6 +463,8 @@ module gorlitz_sab_tb;
 
   longint home_rsp_seen /*verilator public_flat_rw*/;
   longint home_dat_seen /*verilator public_flat_rw*/;
+  longint home_resp_err_seen [4] /*verilator public_flat_rw*/;
+  longint cresp_resp_err_seen [4] /*verilator public_flat_rw*/;
   longint cache_snoops /*verilator public_flat_rw*/;
 
   function automatic void cache_take_snoop(snp_flit_t s, far_entry f);
@@ -480,6 +483,9 @@ module gorlitz_sab_tb;
       plan = new();
       plan.randomize_plan(random, f.vsnp.mask, f.vsnp.rts_valid, int'(f.vsnp.rts_target),
                           cache_data_percent, cache_partial_percent, cache_dataless);
+      if (cache_err_percent > 0) begin
+        plan.randomize_errors(random, f.vsnp.mask, cache_err_percent);
+      end
       if (cache_one_data) begin
         int owner;
         owner = -1;
@@ -562,6 +568,7 @@ module gorlitz_sab_tb;
           tx_returns[c]++;
         end else begin
           home_rsp_seen++;
+          home_resp_err_seen[r.resp_err]++;
           model.home_rsp_seen(r);
         end
       end else begin
@@ -571,6 +578,7 @@ module gorlitz_sab_tb;
           tx_returns[c]++;
         end else begin
           home_dat_seen++;
+          home_resp_err_seen[d.resp_err]++;
           if (d.poison != 0) begin
             home_poisoned_beats++;
           end
@@ -830,6 +838,7 @@ module gorlitz_sab_tb;
   int             answer_data_percent /*verilator public_flat_rw*/;
   int             answer_partial_percent /*verilator public_flat_rw*/;
   int             answer_poison_percent /*verilator public_flat_rw*/;
+  int             answer_err_percent /*verilator public_flat_rw*/;
   bit             partner_loopback /*verilator public_flat_rw*/;
   bit             answer_lowest_data /*verilator public_flat_rw*/;
   int             first_beat_cuts /*verilator public_flat_rw*/;
@@ -1007,7 +1016,8 @@ module gorlitz_sab_tb;
           partner_message p;
           cresp_message_t m;
           m = answer_lowest_data ? lowest_data_answer(v)
-                                 : partner_answer(random, v, answer_data_percent, answer_partial_percent, answer_poison_percent);
+                                 : partner_answer(random, v, answer_data_percent, answer_partial_percent, answer_poison_percent,
+                                                  answer_err_percent);
           if (corrupt_parity_next > 0 && m.header.has_data) begin
             m.tail.parity[5] = ~m.tail.parity[5];
             corrupt_parity_next--;
@@ -1366,6 +1376,7 @@ module gorlitz_sab_tb;
     key = int'({m.header.epoch, m.header.near_tag});
     last_cresp = m;
     cresps_seen++;
+    cresp_resp_err_seen[m.header.resp_err]++;
     if (last_response_time.exists(key) && header_time.exists(key)) begin
       latency_ns = header_time[key] - last_response_time[key];
       last_response_time.delete(key);
@@ -1532,6 +1543,10 @@ module gorlitz_sab_tb;
     snp_flits_sent = 0;
     home_rsp_seen = 0;
     home_dat_seen = 0;
+    for (int i = 0; i < 4; i++) begin
+      home_resp_err_seen[i] = 0;
+      cresp_resp_err_seen[i] = 0;
+    end
     home_poisoned_beats = 0;
     cache_snoops = 0;
     partner_active = 0;
@@ -1581,6 +1596,7 @@ module gorlitz_sab_tb;
     cache_data_percent = 30;
     cache_partial_percent = 4;
     cache_dataless = 0;
+    cache_err_percent = 0;
     cache_shuffle = 1;
     cache_one_data = 0;
     partner_want_active = 0;
@@ -1602,6 +1618,7 @@ module gorlitz_sab_tb;
     answer_data_percent = 30;
     answer_partial_percent = 4;
     answer_poison_percent = 5;
+    answer_err_percent = 0;
     partner_loopback = 0;
     answer_lowest_data = 0;
     partner_vsnp_percent = 0;
@@ -1700,6 +1717,15 @@ module gorlitz_sab_tb;
       r.dat.data_check[7] = ~r.dat.data_check[7];
     end
     r.dat.poison = poison;
+    return r;
+  endfunction
+
+  function automatic cache_response_t with_resp_err(cache_response_t r, logic [1:0] resp_err);
+    if (r.is_data) begin
+      r.dat.resp_err = resp_err;
+    end else begin
+      r.rsp.resp_err = resp_err;
+    end
     return r;
   endfunction
 
@@ -1897,9 +1923,9 @@ module gorlitz_sab_tb;
       next.far_quadrant = 2'd2;
       next.local_quadrant = 2'd1;
       node_ids = {20'h0, next.far_quadrant, next.local_quadrant, 1'b0, next.bridge_node_id};
-      ring_write(REG_CTRL, {29'h0, ctrl});
-      ring_write(REG_MERGE_TIMEOUT, {24'h0, timeout});
-      ring_write(REG_NODE_IDS, node_ids);
+      ring_write(SPEC_REG_CTRL, {29'h0, ctrl});
+      ring_write(SPEC_REG_MERGE_TIMEOUT, {24'h0, timeout});
+      ring_write(SPEC_REG_NODE_IDS, node_ids);
       cfg = next;
       model.cfg = cfg;
       wait_config("configure");
@@ -1910,9 +1936,9 @@ module gorlitz_sab_tb;
       logic [7:0] expected;
       expected = config_crc(cfg);
       ring_cycles(20);
-      expect_register(REG_CRC_RING, {24'h0, expected}, where);
-      expect_register(REG_CRC_CORE, {24'h0, expected}, where);
-      expect_register(REG_CRC_LINK, {24'h0, expected}, where);
+      expect_register(SPEC_REG_CRC_RING, {24'h0, expected}, where);
+      expect_register(SPEC_REG_CRC_CORE, {24'h0, expected}, where);
+      expect_register(SPEC_REG_CRC_LINK, {24'h0, expected}, where);
     endtask
 
     // let all traffic finish and check that nothing is left open
@@ -1952,30 +1978,30 @@ module gorlitz_sab_tb;
     task counters_baseline();
       logic [31:0] value;
       ring_cycles(12);
-      ring_read(REG_PROTOCOL_ERRORS, value);
+      ring_read(SPEC_REG_PROTOCOL_ERRORS, value);
       base_protocol_errors = int'(value) - model.expected_protocol_errors;
-      ring_read(REG_OLD_EPOCH_DROPS, value);
+      ring_read(SPEC_REG_OLD_EPOCH_DROPS, value);
       base_old_epoch_drops = int'(value) - model.expected_old_epoch_drops;
-      ring_read(REG_LATE_RESPONSES, value);
+      ring_read(SPEC_REG_LATE_RESPONSES, value);
       base_late_responses = int'(value) - model.expected_late_flits;
-      ring_read(REG_DATACHECK_ERRORS, value);
+      ring_read(SPEC_REG_DATACHECK_ERRORS, value);
       base_datacheck_errors = int'(value) - model.expected_datacheck_errors;
-      ring_read(REG_LINK_RESETS, value);
+      ring_read(SPEC_REG_LINK_RESETS, value);
       base_link_resets = int'(value) - link_downs;
     endtask
 
     // without exact, events near a reset whose count depends on internal timing are not compared
     task check_counters(string where, bit exact);
       ring_cycles(12);
-      expect_register(REG_PROTOCOL_ERRORS, 32'(base_protocol_errors + model.expected_protocol_errors), {where, " PROTOCOL_ERRORS"});
+      expect_register(SPEC_REG_PROTOCOL_ERRORS, 32'(base_protocol_errors + model.expected_protocol_errors), {where, " PROTOCOL_ERRORS"});
       if (exact) begin
-        expect_register(REG_OLD_EPOCH_DROPS, 32'(base_old_epoch_drops + model.expected_old_epoch_drops), {where, " OLD_EPOCH_DROPS"});
-        expect_register(REG_LATE_RESPONSES, 32'(base_late_responses + model.expected_late_flits), {where, " LATE_RESPONSES"});
+        expect_register(SPEC_REG_OLD_EPOCH_DROPS, 32'(base_old_epoch_drops + model.expected_old_epoch_drops), {where, " OLD_EPOCH_DROPS"});
+        expect_register(SPEC_REG_LATE_RESPONSES, 32'(base_late_responses + model.expected_late_flits), {where, " LATE_RESPONSES"});
       end
-      expect_register(REG_DATACHECK_ERRORS, 32'(base_datacheck_errors + model.expected_datacheck_errors), {where, " DATACHECK_ERRORS"});
+      expect_register(SPEC_REG_DATACHECK_ERRORS, 32'(base_datacheck_errors + model.expected_datacheck_errors), {where, " DATACHECK_ERRORS"});
       // combined responses sent with a flipped d2 parity bit are counted on receipt
-      expect_register(REG_PARITY_ERRORS, 32'(corrupt_parity_sent), {where, " PARITY_ERRORS"});
-      expect_register(REG_LINK_RESETS, 32'(base_link_resets + link_downs), {where, " LINK_RESETS"});
+      expect_register(SPEC_REG_PARITY_ERRORS, 32'(corrupt_parity_sent), {where, " PARITY_ERRORS"});
+      expect_register(SPEC_REG_LINK_RESETS, 32'(base_link_resets + link_downs), {where, " LINK_RESETS"});
     endtask
 
     // a vector snoop from the partner with a chosen mask, and its per-cache snoops
@@ -2558,6 +2584,38 @@ module gorlitz_sab_tb;
       wait_cresp(int'(a.near_tag), "poison");
       bench_check(last_cresp.header.poison == 2'b10, $sformatf("combiner_data: poison %02b, expected 10", last_cresp.header.poison));
 
+      // RespErr: the highest code of an entry's responses, from either channel and in any order
+      $display("bench: combiner_data RespErr");
+      mask = '0;
+      mask[18] = 1;
+      mask[19] = 1;
+      mask[20] = 1;
+      partner_vsnp_and_snoops(mask, -1, a, sa);
+      list.delete();
+      list.push_back(with_resp_err(make_rsp(sa[18], RESP_SC), SPEC_RESP_ERR_DERR));
+      list.push_back(make_beat(sa[19], DAT_SNP_RESP_DATA, RESP_SC, 0, '1, 0, 0));
+      list.push_back(make_beat(sa[19], DAT_SNP_RESP_DATA, RESP_SC, 1, '1, 0, 0));
+      list.push_back(make_rsp(sa[20], RESP_I));
+      send_in_order(list, 1);
+      wait_cresp(int'(a.near_tag), "DERR on a SnpResp");
+      bench_check(last_cresp.header.resp_err == SPEC_RESP_ERR_DERR,
+                  $sformatf("combiner_data: RespErr %02b after DERR on a SnpResp, expected 10", last_cresp.header.resp_err));
+      mask = '0;
+      mask[21] = 1;
+      mask[22] = 1;
+      mask[23] = 1;
+      partner_vsnp_and_snoops(mask, -1, a, sa);
+      list.delete();
+      list.push_back(with_resp_err(make_beat(sa[22], DAT_SNP_RESP_DATA, RESP_I_PD, 0, '1, 0, 0), SPEC_RESP_ERR_NDERR));
+      list.push_back(with_resp_err(make_beat(sa[22], DAT_SNP_RESP_DATA, RESP_I_PD, 1, '1, 0, 0), SPEC_RESP_ERR_NDERR));
+      list.push_back(with_resp_err(make_rsp(sa[21], RESP_I), SPEC_RESP_ERR_DERR));
+      list.push_back(make_rsp(sa[23], RESP_I));
+      send_in_order(list, 1);
+      wait_cresp(int'(a.near_tag), "NDERR on data, then DERR");
+      bench_check(last_cresp.header.resp_err == SPEC_RESP_ERR_NDERR,
+                  $sformatf("combiner_data: RespErr %02b after NDERR on data and a later DERR, expected 11",
+                            last_cresp.header.resp_err));
+
       // back-to-back responses to one entry through the bypass
       $display("bench: combiner_data back-to-back responses");
       mask = random_mask(24);
@@ -2607,6 +2665,8 @@ module gorlitz_sab_tb;
       answer_data_percent = 50;
       answer_partial_percent = 15;
       answer_poison_percent = 20;
+      cache_err_percent = 10;
+      answer_err_percent = 10;
       corrupt_parity_next = 2;
       partner_vsnp_percent = 25;
       partner_targets_min = 1;
@@ -2615,6 +2675,14 @@ module gorlitz_sab_tb;
       traffic(2500);
       stop_traffic();
       drain("combiner random", 12000);
+      cache_err_percent = 0;
+      answer_err_percent = 0;
+      $display("bench: combiner_data RespErr DERR/NDERR: %0d/%0d combined responses sent, %0d/%0d responses and beats to the homes",
+               cresp_resp_err_seen[SPEC_RESP_ERR_DERR], cresp_resp_err_seen[SPEC_RESP_ERR_NDERR],
+               home_resp_err_seen[SPEC_RESP_ERR_DERR], home_resp_err_seen[SPEC_RESP_ERR_NDERR]);
+      bench_check(cresp_resp_err_seen[SPEC_RESP_ERR_DERR] > 0 && cresp_resp_err_seen[SPEC_RESP_ERR_NDERR] > 0
+                  && home_resp_err_seen[SPEC_RESP_ERR_DERR] > 0 && home_resp_err_seen[SPEC_RESP_ERR_NDERR] > 0,
+                  "combiner_data: DERR or NDERR never crossed the bridge in either direction");
       combiner_full();
       check_credit_balance("combiner_data");
       check_counters("combiner_data", 1);
@@ -2933,7 +3001,7 @@ module gorlitz_sab_tb;
         home_transaction(random_mask(2), -1, 0, 1, addr, txn);
       end
       ring_cycles(14);
-      ring_read(REG_RESET_STATUS, status);
+      ring_read(SPEC_REG_RESET_STATUS, status);
       bench_check(status[0] == 1'b1, $sformatf("core reset: RESET_STATUS %02h without bit 0", status[7:0]));
       // A data response cut between its beats sends its second beat first, then the TX
       // direction stops, all during the reset.
@@ -2978,7 +3046,7 @@ module gorlitz_sab_tb;
       int waited;
       bit issued;
       real phase;
-      ring_read(REG_PROTOCOL_ERRORS, count_before);
+      ring_read(SPEC_REG_PROTOCOL_ERRORS, count_before);
       first = partner_new_vsnp(1);
       empty = partner_new_vsnp(1);
       empty.mask = '0;
@@ -3022,7 +3090,7 @@ module gorlitz_sab_tb;
       end
       core_cycles(100);
       ring_cycles(12);
-      ring_read(REG_PROTOCOL_ERRORS, count_after);
+      ring_read(SPEC_REG_PROTOCOL_ERRORS, count_after);
       $display("bench: core_rst_n %0d core cycles after the pair: first vector snoop %s, PROTOCOL_ERRORS %0d to %0d",
                delay, issued ? "issued" : "not issued", count_before, count_after);
       bench_check(issued, $sformatf("core reset edge: vector snoop sent %0d core cycles before core_rst_n fell was not issued", delay));
@@ -3335,7 +3403,7 @@ module gorlitz_sab_tb;
       mask[21] = 1;
       for (int offset = -8; offset <= 8; offset++) begin
         partner_vsnp_and_snoops(mask, -1, v, snoops);
-        ring_read(REG_DATACHECK_ERRORS, count_before);
+        ring_read(SPEC_REG_DATACHECK_ERRORS, count_before);
 
         // queue the responses around the cycle in which core_rst_n falls
         fall = core_cycle + 12;
@@ -3359,7 +3427,7 @@ module gorlitz_sab_tb;
         wait_link_up("core reset sweep", 3000);
         drain("core reset sweep", 12000);
         ring_cycles(12);
-        ring_read(REG_DATACHECK_ERRORS, count_after);
+        ring_read(SPEC_REG_DATACHECK_ERRORS, count_after);
         bench_check(count_after == count_before + 1,
                     $sformatf("core reset sweep: beat at offset %0d, DATACHECK_ERRORS %0d to %0d, expected +1",
                               offset, count_before, count_after));
@@ -3394,7 +3462,7 @@ module gorlitz_sab_tb;
       link_cycles(12);
       bench_check(!link_tx_active, "link reset: link_tx_active still high");
       ring_cycles(14);
-      ring_read(REG_RESET_STATUS, status);
+      ring_read(SPEC_REG_RESET_STATUS, status);
       bench_check(status[1] == 1'b1 && status[2] == 1'b1 && status[3] == 1'b0,
                   $sformatf("link reset: RESET_STATUS %02h, expected bits 1 and 2 set and bit 3 clear", status[7:0]));
       while (link_reset_cycles < 300) begin
@@ -3430,11 +3498,11 @@ module gorlitz_sab_tb;
       start_mixed_traffic();
       traffic(600);
       stop_traffic();
-      ring_write(REG_CTRL, 32'h5);
+      ring_write(SPEC_REG_CTRL, 32'h5);
       cfg.link_enable = 0;
       ring_cycles(20);
       bench_check(!link_tx_active, "link_enable 0: link_tx_active high");
-      ring_write(REG_CTRL, 32'h7);
+      ring_write(SPEC_REG_CTRL, 32'h7);
       cfg.link_enable = 1;
       wait_link_up("link enable", 3000);
       drain("link enable", 12000);
@@ -3467,11 +3535,11 @@ module gorlitz_sab_tb;
         traffic(600);
         case (cause)
           0: begin
-            ring_write(REG_CTRL, 32'h5);
+            ring_write(SPEC_REG_CTRL, 32'h5);
             cfg.link_enable = 0;
             ring_cycles(20);
             bench_check(!link_tx_active, {where, ": link_tx_active high"});
-            ring_write(REG_CTRL, 32'h7);
+            ring_write(SPEC_REG_CTRL, 32'h7);
             cfg.link_enable = 1;
           end
           1: begin
@@ -3540,14 +3608,14 @@ module gorlitz_sab_tb;
       home_transaction(random_mask(2), -1, 0, 3, addr, txn);
       drain("link credits", 3000);
       partner_grant_enable = 0;
-      ring_write(REG_CTRL, 32'h5);
+      ring_write(SPEC_REG_CTRL, 32'h5);
       cfg.link_enable = 0;
       ring_cycles(20);
       bench_check(!link_tx_active, "link credits: link_tx_active high with link_enable 0");
       for (int i = 0; i < 10; i++) begin
         home_transaction(random_mask(2), -1, 0, i, addr, txn);
       end
-      ring_write(REG_CTRL, 32'h7);
+      ring_write(SPEC_REG_CTRL, 32'h7);
       cfg.link_enable = 1;
       waited = 0;
       while (!link_up && waited < 3000) begin
@@ -3698,7 +3766,7 @@ module gorlitz_sab_tb;
         gap = round % 8;
         answer_lowest_data = (round >= 8);
         answer_data_percent = 0;
-        ring_read(REG_PROTOCOL_ERRORS, count_before);
+        ring_read(SPEC_REG_PROTOCOL_ERRORS, count_before);
 
         // hold the answer to a vector snoop of five targets
         answer_hold = 1;
@@ -3731,7 +3799,7 @@ module gorlitz_sab_tb;
         end
         drain("repeated combined response", 3000);
         ring_cycles(12);
-        ring_read(REG_PROTOCOL_ERRORS, count_after);
+        ring_read(SPEC_REG_PROTOCOL_ERRORS, count_after);
         $display("bench: tag %0d answered twice, %0d flits each, %0d link cycles apart: PROTOCOL_ERRORS %0d to %0d",
                  tag, first.flits.size(), gap, count_before, count_after);
         bench_check(count_after == count_before + 1,
@@ -3765,12 +3833,12 @@ module gorlitz_sab_tb;
       start_mixed_traffic();
       traffic(800);
       mesh_must_stay_up = 1;
-      ring_read(REG_MERGE_TIMEOUT, timeout_before);
+      ring_read(SPEC_REG_MERGE_TIMEOUT, timeout_before);
 
       // cut a write packet with a ring reset: the rest is forwarded and nothing is written
       $display("bench: ring reset at ring cycle %0d", ring_cycle);
       ring_cycles(2);
-      ring_queue_packet(RING_WRITE, 6'd0, REG_MERGE_TIMEOUT, 32'h0000_0055);
+      ring_queue_packet(RING_WRITE, 6'd0, SPEC_REG_MERGE_TIMEOUT, 32'h0000_0055);
       ring_cycles(1);
       ring_rst_n = 0;
       ring_cycles(8);
@@ -3780,16 +3848,16 @@ module gorlitz_sab_tb;
       ring_rst_n = 1;
       ring_cycles(3);
       ring_received.delete();
-      ring_queue_packet(RING_READ, 6'd0, REG_MERGE_TIMEOUT, 32'h0);
+      ring_queue_packet(RING_READ, 6'd0, SPEC_REG_MERGE_TIMEOUT, 32'h0);
       ring_cycles(10);
-      bench_check(ring_received.size() >= 6 && ring_received[0] == 8'h00 && ring_received[1] == REG_MERGE_TIMEOUT
+      bench_check(ring_received.size() >= 6 && ring_received[0] == 8'h00 && ring_received[1] == SPEC_REG_MERGE_TIMEOUT
                   && {ring_received[5], ring_received[4], ring_received[3], ring_received[2]} == timeout_before,
                   $sformatf("ring reset: first packet after the reset not served (%0d bytes back)", ring_received.size()));
-      expect_register(REG_MERGE_TIMEOUT, timeout_before, "ring reset: configuration");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, timeout_before, "ring reset: configuration");
       wait_config("ring reset");
 
       // a ring reset during a configuration transfer
-      ring_write(REG_MERGE_TIMEOUT, 32'h18);
+      ring_write(SPEC_REG_MERGE_TIMEOUT, 32'h18);
       cfg.merge_timeout = 8'h18;
       ring_cycles(1);
       ring_rst_n = 0;
@@ -3929,14 +3997,14 @@ module gorlitz_sab_tb;
 
     // the status registers that a power-on reset sets
     task read_status(output logic [31:0] values [8]);
-      ring_read(REG_CRC_RING, values[0]);
-      ring_read(REG_RESET_STATUS, values[1]);
-      ring_read(REG_PROTOCOL_ERRORS, values[2]);
-      ring_read(REG_OLD_EPOCH_DROPS, values[3]);
-      ring_read(REG_LATE_RESPONSES, values[4]);
-      ring_read(REG_DATACHECK_ERRORS, values[5]);
-      ring_read(REG_PARITY_ERRORS, values[6]);
-      ring_read(REG_LINK_RESETS, values[7]);
+      ring_read(SPEC_REG_CRC_RING, values[0]);
+      ring_read(SPEC_REG_RESET_STATUS, values[1]);
+      ring_read(SPEC_REG_PROTOCOL_ERRORS, values[2]);
+      ring_read(SPEC_REG_OLD_EPOCH_DROPS, values[3]);
+      ring_read(SPEC_REG_LATE_RESPONSES, values[4]);
+      ring_read(SPEC_REG_DATACHECK_ERRORS, values[5]);
+      ring_read(SPEC_REG_PARITY_ERRORS, values[6]);
+      ring_read(SPEC_REG_LINK_RESETS, values[7]);
     endtask
 
     task test_power_on();
@@ -3982,16 +4050,16 @@ module gorlitz_sab_tb;
       partner_want_active = 1;
       ring_cycles(3);
       ring_received.delete();
-      ring_queue_packet(RING_READ, 6'd0, REG_ID, 32'h0);
+      ring_queue_packet(RING_READ, 6'd0, SPEC_REG_ID, 32'h0);
       ring_cycles(10);
-      bench_check(ring_received.size() >= 6 && {ring_received[5], ring_received[4], ring_received[3], ring_received[2]} == BRIDGE_ID_VALUE,
+      bench_check(ring_received.size() >= 6 && {ring_received[5], ring_received[4], ring_received[3], ring_received[2]} == SPEC_ID_VALUE,
                   "power_on: first ring packet after the reset not served");
       bring_up("power_on");
 
       // reset values
-      expect_register(REG_CTRL, 32'h7, "power_on");
-      expect_register(REG_MERGE_TIMEOUT, 32'h20, "power_on");
-      expect_register(REG_NODE_IDS, 32'h0, "power_on");
+      expect_register(SPEC_REG_CTRL, 32'h7, "power_on");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, 32'h20, "power_on");
+      expect_register(SPEC_REG_NODE_IDS, 32'h0, "power_on");
       wait_config("power_on");
       bench_check(config_crc(cfg) == 8'hDB, "power_on: reset configuration CRC is not 0xDB");
 
@@ -4034,9 +4102,9 @@ module gorlitz_sab_tb;
 
       // queue a read and a write for this node and a read for a later one
       ring_received.delete();
-      ring_queue_packet(RING_READ, 6'd0, REG_ID, 32'h0);
-      ring_queue_packet(RING_WRITE, 6'd0, REG_MERGE_TIMEOUT, 32'h0000_0033);
-      ring_queue_packet(RING_READ, 6'd2, REG_CTRL, 32'hA5C3_0F96);
+      ring_queue_packet(RING_READ, 6'd0, SPEC_REG_ID, 32'h0);
+      ring_queue_packet(RING_WRITE, 6'd0, SPEC_REG_MERGE_TIMEOUT, 32'h0000_0033);
+      ring_queue_packet(RING_READ, 6'd2, SPEC_REG_CTRL, 32'hA5C3_0F96);
       foreach (ring_send_queue[i]) begin
         if (ring_send_queue[i] != RING_IDLE) begin
           sent.push_back(8'(ring_send_queue[i]));
@@ -4069,7 +4137,7 @@ module gorlitz_sab_tb;
       partner_want_active = 1;
       ring_cycles(3);
       bring_up("power_on por_n alone");
-      expect_register(REG_MERGE_TIMEOUT, 32'h20, "power_on after por_n alone");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, 32'h20, "power_on after por_n alone");
       wait_config("power_on after por_n alone");
     endtask
 
@@ -4081,50 +4149,50 @@ module gorlitz_sab_tb;
       int deactivations;
 
       // reset values and the identity
-      expect_register(REG_ID, BRIDGE_ID_VALUE, "registers");
-      expect_register(REG_CTRL, 32'h7, "registers");
-      expect_register(REG_MERGE_TIMEOUT, 32'h20, "registers");
-      expect_register(REG_NODE_IDS, 32'h0, "registers");
-      expect_register(REG_CRC_RING, 32'hDB, "registers");
-      ring_read(REG_RESET_STATUS, value);
+      expect_register(SPEC_REG_ID, SPEC_ID_VALUE, "registers");
+      expect_register(SPEC_REG_CTRL, 32'h7, "registers");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, 32'h20, "registers");
+      expect_register(SPEC_REG_NODE_IDS, 32'h0, "registers");
+      expect_register(SPEC_REG_CRC_RING, 32'hDB, "registers");
+      ring_read(SPEC_REG_RESET_STATUS, value);
       bench_check(value[7:0] == 8'b0111_1000, $sformatf("registers: RESET_STATUS %02h with the links up, expected 78", value[7:0]));
 
       // the worked example: CRC 0x5C in all three copies
-      ring_write(REG_CTRL, 32'h7);
-      ring_write(REG_MERGE_TIMEOUT, 32'h10);
-      ring_write(REG_NODE_IDS, 32'h0000_0911);
+      ring_write(SPEC_REG_CTRL, 32'h7);
+      ring_write(SPEC_REG_MERGE_TIMEOUT, 32'h10);
+      ring_write(SPEC_REG_NODE_IDS, 32'h0000_0911);
       cfg.merge_timeout = 8'h10;
       cfg.bridge_node_id = 7'h11;
       cfg.far_quadrant = 2'd2;
       cfg.local_quadrant = 2'd1;
       model.cfg = cfg;
       wait_config("registers example");
-      expect_register(REG_CRC_CORE, 32'h5C, "registers example");
-      expect_register(REG_NODE_IDS, 32'h0000_0911, "registers");
-      ring_write(REG_NODE_IDS, 32'hFFFF_FFFF);
-      expect_register(REG_NODE_IDS, 32'h0000_0F7F, "registers unlisted bits");
-      ring_write(REG_NODE_IDS, 32'h0000_0911);
+      expect_register(SPEC_REG_CRC_CORE, 32'h5C, "registers example");
+      expect_register(SPEC_REG_NODE_IDS, 32'h0000_0911, "registers");
+      ring_write(SPEC_REG_NODE_IDS, 32'hFFFF_FFFF);
+      expect_register(SPEC_REG_NODE_IDS, 32'h0000_0F7F, "registers unlisted bits");
+      ring_write(SPEC_REG_NODE_IDS, 32'h0000_0911);
 
       // read-only, unmapped, other hops, reserved op and short packets
-      ring_write(REG_ID, 32'h1234_5678);
-      expect_register(REG_ID, BRIDGE_ID_VALUE, "registers read-only");
+      ring_write(SPEC_REG_ID, 32'h1234_5678);
+      expect_register(SPEC_REG_ID, SPEC_ID_VALUE, "registers read-only");
       expect_register(8'h30, 32'h0, "registers unmapped");
       ring_write(8'h30, 32'hFFFF_FFFF);
       expect_register(8'h30, 32'h0, "registers unmapped write");
-      ring_packet(RING_WRITE, 6'd3, REG_MERGE_TIMEOUT, 32'h44, reply);
-      bench_check(reply[0] == {RING_WRITE, 6'd2} && reply[1] == REG_MERGE_TIMEOUT && reply[2] == 8'h44,
+      ring_packet(RING_WRITE, 6'd3, SPEC_REG_MERGE_TIMEOUT, 32'h44, reply);
+      bench_check(reply[0] == {RING_WRITE, 6'd2} && reply[1] == SPEC_REG_MERGE_TIMEOUT && reply[2] == 8'h44,
                   $sformatf("registers: packet for hop 3 came back as %02h %02h %02h", reply[0], reply[1], reply[2]));
-      ring_packet(2'b11, 6'd0, REG_MERGE_TIMEOUT, 32'h45, reply);
+      ring_packet(2'b11, 6'd0, SPEC_REG_MERGE_TIMEOUT, 32'h45, reply);
       bench_check(reply[0] == 8'hC0 && reply[2] == 8'h45, $sformatf("registers: reserved op came back as %02h", reply[0]));
-      ring_packet(RING_DONE, 6'd0, REG_MERGE_TIMEOUT, 32'h46, reply);
+      ring_packet(RING_DONE, 6'd0, SPEC_REG_MERGE_TIMEOUT, 32'h46, reply);
       bench_check(reply[0] == 8'h00 && reply[2] == 8'h46, "registers: done packet changed");
       ring_send_queue.push_back(int'({RING_WRITE, 6'd0}));
-      ring_send_queue.push_back(int'(REG_MERGE_TIMEOUT));
+      ring_send_queue.push_back(int'(SPEC_REG_MERGE_TIMEOUT));
       ring_send_queue.push_back(8'h47);
       ring_send_queue.push_back(RING_IDLE);
       ring_cycles(8);
-      expect_register(REG_MERGE_TIMEOUT, 32'h10, "registers after a short packet");
-      expect_register(REG_MERGE_TIMEOUT, 32'h10, "registers after other hops");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, 32'h10, "registers after a short packet");
+      expect_register(SPEC_REG_MERGE_TIMEOUT, 32'h10, "registers after other hops");
 
       // configuration reaches the units: node IDs and timeout in traffic
       counters_baseline();
@@ -4143,7 +4211,7 @@ module gorlitz_sab_tb;
 
       // bridge_enable 0 stops new SNP credits while RSP and DAT credits still flow
       $display("bench: registers bridge_enable 0");
-      ring_write(REG_CTRL, 32'h6);
+      ring_write(SPEC_REG_CTRL, 32'h6);
       cfg.bridge_enable = 0;
       cfg.merge_enable = 1;
       wait_config("bridge_enable 0");
@@ -4162,7 +4230,7 @@ module gorlitz_sab_tb;
         bench_check(rx_credit_grants[RSP] > grants_before[RSP] && mesh_tx_linkactivereq && mesh_rx_linkactiveack,
                     "registers: with bridge_enable 0 RSP credits or the mesh links stopped");
       end
-      ring_write(REG_CTRL, 32'h7);
+      ring_write(SPEC_REG_CTRL, 32'h7);
       cfg.bridge_enable = 1;
       drain("registers bridge_enable", 12000);
       configure(8'h0C, 3'b111);
@@ -4174,6 +4242,51 @@ module gorlitz_sab_tb;
       check_counters("registers", 1);
       scan_clock_phase();
       counter_reads_while_moving();
+      register_map_sweep("registers");
+    endtask
+
+    // read every ring address once traffic has drained: each register of the map reads
+    // its expected value and every other address reads 0
+    task register_map_sweep(string where);
+      logic [31:0] value;
+      logic [31:0] expected;
+      int wrong;
+      int nonzero;
+      string first_wrong;
+      ring_cycles(12);
+      wrong = 0;
+      nonzero = 0;
+      for (int address = 0; address < 256; address++) begin
+        case (8'(address))
+          SPEC_REG_ID:               expected = SPEC_ID_VALUE;
+          SPEC_REG_CTRL:             expected = {29'h0, cfg.merge_enable, cfg.link_enable, cfg.bridge_enable};
+          SPEC_REG_MERGE_TIMEOUT:    expected = {24'h0, cfg.merge_timeout};
+          SPEC_REG_NODE_IDS:         expected = {20'h0, cfg.far_quadrant, cfg.local_quadrant, 1'b0, cfg.bridge_node_id};
+          SPEC_REG_CRC_RING,
+          SPEC_REG_CRC_CORE,
+          SPEC_REG_CRC_LINK:         expected = {24'h0, config_crc(cfg)};
+          SPEC_REG_RESET_STATUS:     expected = 32'h78;
+          SPEC_REG_PROTOCOL_ERRORS:  expected = 32'(base_protocol_errors + model.expected_protocol_errors);
+          SPEC_REG_OLD_EPOCH_DROPS:  expected = 32'(base_old_epoch_drops + model.expected_old_epoch_drops);
+          SPEC_REG_LATE_RESPONSES:   expected = 32'(base_late_responses + model.expected_late_flits);
+          SPEC_REG_DATACHECK_ERRORS: expected = 32'(base_datacheck_errors + model.expected_datacheck_errors);
+          SPEC_REG_PARITY_ERRORS:    expected = 32'(corrupt_parity_sent);
+          SPEC_REG_LINK_RESETS:      expected = 32'(base_link_resets + link_downs);
+          default:                   expected = 32'h0;
+        endcase
+        if (expected != 0) begin
+          nonzero++;
+        end
+        ring_read(8'(address), value);
+        if (value != expected) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("%02h reads %08h, expected %08h", address, value, expected);
+          end
+          wrong++;
+        end
+      end
+      $display("bench: %s register map sweep, 256 addresses, %0d expected nonzero", where, nonzero);
+      bench_check(wrong == 0, $sformatf("%s: %0d of 256 ring addresses read wrong (first: %s)", where, wrong, first_wrong));
     endtask
 
     // read PROTOCOL_ERRORS back to back while snoops for another quadrant arrive every core cycle
@@ -4209,7 +4322,7 @@ module gorlitz_sab_tb;
       reads = 0;
       wrong = 0;
       while (home_queue.size() > 0) begin
-        ring_read(REG_PROTOCOL_ERRORS, value);
+        ring_read(SPEC_REG_PROTOCOL_ERRORS, value);
         sent_so_far = base_protocol_errors + model.expected_protocol_errors;
         if (int'(value) < previous || int'(value) > sent_so_far) begin
           if (wrong == 0) begin
@@ -4253,8 +4366,8 @@ module gorlitz_sab_tb;
       credits_before = rx_credit_grants[SNP];
 
       // core, link and ring in scan_clk cycles
-      expect_register(REG_ID, BRIDGE_ID_VALUE, "test mode");
-      expect_register(REG_CRC_LINK, {24'h0, config_crc(cfg)}, "test mode");
+      expect_register(SPEC_REG_ID, SPEC_ID_VALUE, "test mode");
+      expect_register(SPEC_REG_CRC_LINK, {24'h0, config_crc(cfg)}, "test mode");
       start_mixed_traffic();
       traffic(400);
       stop_traffic();
@@ -4298,6 +4411,8 @@ module gorlitz_sab_tb;
       answer_data_percent = 40;
       answer_partial_percent = 8;
       answer_poison_percent = 8;
+      cache_err_percent = 5;
+      answer_err_percent = 5;
       order_start();
       // a data response needs two DAT credits, so the mesh grants at least two
       for (int step = 0; step < 150; step++) begin
