@@ -89,6 +89,22 @@ the new bench passes: 18 of 18 bench items, 99.18% of lines and 98.42% of
 branches (against 99.0% and 98.2% before), and the mutant draws catch 27 of
 30 and 18 of 20, with the five survivors of ``runs/mutants_first.rst``.
 
+The layout again
+================
+
+The machine had been replaced, so ``make final NUM_CORES=8`` of commit
+``4f85555`` built the layout from synthesis (final-16). Its RTL and flow
+inputs are those of final-15, and every stage repeated final-15's figures.
+``signoff run --record`` on it, with this bench (signoff-19), ends::
+
+    SIGNOFF PASS gorlitz_sab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of signoff-18 in ``runs/signoff.csv``, unchanged. The
+gate-level simulation runs every bench run, the new tests included, on the
+synthesized and the final netlist from four starts, and passes. The
+project's own checks, the scan shift simulation and the views (views-11)
+pass with final-15's figures.
+
 Weaknesses left
 ===============
 

@@ -1429,3 +1429,33 @@ not reached or the figure was not measured.
      - --
      - 8,546
      - ``waiting_order.rst``
+   * - final-16
+     - ``make final`` of commit ``4f85555`` from synthesis on a new machine (8 threads), with the RTL and flow inputs of final-15
+     - GDS; every stage figure repeats final-15's: grt +10.2 ps and hold +10.0 ps at FF with no overflow, detailed route 35.5 min with no marker, ECO 119 min (31 shift hold buffers, 4,236 nets routed again, one clock session again for a pin without access); own checks pass with final-15's figures
+     - +34.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,546
+     - ``bench_faults.rst``
+   * - signoff-19
+     - ``signoff run --record`` on final-16, with the bench that takes the register map and RespErr codes from the interface
+     - SIGNOFF PASS: 28 passed; the figures of signoff-18; coverage 99.18% / 98.42%, mutants 27 of 30 and 18 of 20
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - drc passed
+     - 8,546
+     - ``bench_faults.rst``
+   * - views-11
+     - ``make views`` on final-16
+     - views written; views check passes; the figures of views-10 (shift hold -0.7 ps at FF without input drivers)
+     - +34.6
+     - 0
+     - +5.1
+     - --
+     - --
+     - 8,546
+     - ``bench_faults.rst``

@@ -23,7 +23,12 @@ grt-15 in `doc/images/gorlitz_sab_grt_congestion.png`.*
 (func, SS), worst hold +5.1 ps (func and shift, FF, between two completion
 queue registers), static IR drop 1.50% / 1.38%, and workload power
 168.4 mW. The project's own checks pass on final-15 as well, the clock trees'
-macro lead included, and `signoff/pending` is empty.
+macro lead included, and `signoff/pending` is empty. Run final-16 built the
+same layout again from commit `4f85555` on a new machine, from the same RTL
+and flow inputs, and repeated every stage figure of final-15; its sign-off
+run signoff-19, with the bench of `runs/bench_faults.rst`, ends
+**SIGNOFF PASS** with the same 28 checks and figures, and its own checks and
+views (views-11) pass with final-15's figures.
 
 Final-15 is the layout of the frozen RTL, which serves waiting vector snoops
 oldest first so that none is passed by more than 256 that arrived after it
@@ -33,6 +38,10 @@ layout, which mended ten defects found by directed tests at the ports
 (`runs/port_defects.rst`). `runs/closure.rst` follows the block from its
 first routed run to final-12, with the trials that were not adopted, and
 `runs/runs.rst` lists every run.
+The bench takes the register map and the RespErr codes from the interface,
+not from the RTL's package; `runs/bench_faults.rst` gives its tests for two
+one-line faults that passed it at commit `65196b4`, and the encodings it
+still shares with the RTL, where five one-line changes pass every run.
 The patches `runs/eco-14.patch` (against commit `8a09d63`) and
 `runs/eco-18.patch` (against commit `0a64a61`) hold two ECO trials that were
 not adopted. They stay outside the build and CI, and apply with `git apply`
@@ -77,8 +86,8 @@ measured yet.
 | Combiner throughput | 1,000 responses per 1,000 cycles | 1,000 at 1, 2 and 32 targets, also after a pause of SNP credits; with data, 500 at 1 target and 750 at 2, the transmit FIFO's limit | bench workload |
 | Near side rate | for combined responses without data, one vector snoop every two cycles at 1 target; with data in every one, about one every 6 cycles at 1 target and 6.4 at 2 | without data, 500 answers per 1,000 cycles at 1 target and 1,000 at 2; with data, 167 at 1 target and 313 (156 vector snoops) at 2 | bench merge_pipeline |
 | Combiner latency | at most 6 core cycles from the last response at the mesh port to the transmit FIFO write | the header is written 4 core cycles after the last response without data and 5 with data, by the specification's pipeline, and d0 to d2 follow in cycles 6 to 8 (design review V7); at the ports, from the start of the core cycle in which the last response is at the mesh pins to the start of the link cycle in which the header is valid on `link_tx_flit`, less one link cycle, 6.7 to 7.5 core cycles without data and 7.8 to 8.5 with data over 12 clock phases | bench workload |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff-18 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-18 |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | signoff-19 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff-19 |
 | Hand-off views | GDS, LEF, Liberty and SDC for both modes, and the hold-buffer area | GDS, LEF, netlist, SPEF, SDC of both modes, Liberty models of both modes at SS and FF, each with one corner loaded; the views check passes | views-10 |
 | Scan | 16 chains balanced within one flop | 653 to 654 flops, 2 lockup latches, outputs gated with scan_en; shift simulation passes on the routed netlist (719 bits, 1,374 cycles of 10 ns) | final-15 |
 
@@ -92,7 +101,7 @@ million states in 86 and 45 seconds).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 11.8 minutes for commit 2f4521f on a fresh clone with an empty HOME, beside the ECO of eco-20; 10.2 for e7f76a2 beside `make model`; up to 39 beside a detailed route, against an aim of 20 minutes |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks and the four-state reset simulation, beside synthesis, floorplan, global and detailed placement with the design checks of each SDC, sign-off's early run and the floorplan and scan chain check | 9.5 minutes for commit 4f85555 on a fresh clone with an empty HOME, beside the global route of a `make final`; 11.8 for 2f4521f beside the ECO of eco-20; 10.2 for e7f76a2 beside `make model`; up to 39 beside a detailed route, against an aim of 20 minutes |
 | `make model` | The two Murphi models (`rumur` from Debian) | about 4 minutes |
 | `make place` | Synthesis to detailed placement in `build/flow` | about 8 minutes (run route-10's rebuild) |
 | `make scan`, `make cts`, `make grt` | Scan shift simulation of the placed netlist, clock trees with their macro taps and repair, global route with its repair and the hold repair of each sign-off mode (`flow/scripts/grt_hold.tcl`) | about 2, 9 and 11 minutes (route-10's rebuild) |
